@@ -9,9 +9,9 @@ limiter, and dithered to 10 bits by Floyd-Steinberg error diffusion. The
 block `wuc` is hardened on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as one flat
 macro of about 50,000 standard cells and eight SRAMs.
 
-![Routed wuc](runs/route-1.png)
+![Routed wuc](runs/route-2.png)
 
-The picture is the routed block of run `route-1`: the SRAM row along the
+The picture is the routed block of run `route-2`: the SRAM row along the
 north edge with the map channels between the pairs, the pixel path in the
 southern band from west to east, and the bit-sliced register columns of
 the matrix, limiter and dither in the south.
@@ -19,55 +19,54 @@ the matrix, limiter and dither in the south.
 ## Targets and results
 
 The table gives each target with the latest measured figure and the run
-that produced it. The figures come from the runs named in `runs/`; `route-1` and `signoff-1`
-ran the flow of commit `9b9c421`.
+that produced it. The figures come from the runs named in `runs/`; `route-2` and `signoff-2`
+ran the flow of commit `4904f94`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 1.0 GHz at SS with 5% OCV | +27.9 ps (func SS), +5,312 ps (shift SS) | signoff-1 |
-| Hold | SS and FF | +2.8 ps (FF), +28.1 ps (SS) | signoff-1 |
-| Cells | about 49,000 | 45,763 placed (44,259 synthesized at three lanes) | signoff-1 |
+| Clock, setup | 1.0 GHz at SS with 5% OCV | +19.5 ps (func SS), +5,268 ps (shift SS) | signoff-2 |
+| Hold | SS and FF | +2.3 ps (FF), +26.7 ps (SS) | signoff-2 |
+| Cells | about 49,000 | 45,763 placed (44,259 synthesized at three lanes) | signoff-2 |
 | Pixel latency | 14 cycles | 11 cycles | bench `workload` |
 | Line throughput | 1920 cycles a line | 1920 | bench `workload` |
 | Frame-start blend | 216 cycles | 104 | bench `workload` |
-| Starting utilization | 52% | 52.0% (54.5% routed) | place-6, signoff-1 |
+| Starting utilization | 52% | 52.0% (54.5% routed) | place-6, signoff-2 |
 | Outline | about 1.6:1, long side east-west | core 213.948 x 133.920 um, 1.60:1 | place-6 |
-| Insertion, skew | 350 ps, 80 ps | 222 ps, 37 ps at SS, estimate: the trunk nets were not extracted | signoff-1 |
+| Insertion, skew | 350 ps, 80 ps | 310 ps, 34 ps at SS (own check, trunk extracted) | route-2 |
 | SLVT share | at most 35% | 6.1% at placement; not run on the routed database | `check_slvt` |
-| IR drop | 2% per rail | not measured: the final netlist was not readable | signoff-1 |
-| DRC, LVS | clean | 5,285 DRC markers in the grid's via arrays; one VDD to VSS short | signoff-1 |
+| IR drop | 2% per rail | not measured: the final netlist fails the workload (maps on the gated clock) | signoff-2 |
+| DRC, LVS | clean | clean: no DRC class beyond a stock block, LVS passes | signoff-2 |
 | Coverage | 90% of lines and branches | 99.6% and 99.0% | CI at `f00863d` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (one survivor, unreachable) | CI at `f00863d` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: not signed off | signoff-1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: not signed off | signoff-2 |
 
 ## Status
 
-The block is not signed off. The first whole sign-off run (`signoff-1`)
-passed timing in both modes at every corner, the bench, coverage,
-mutants, placement, macros, the grid, antennas, clocks and the
-constraints checks, and failed on the items below. Each stands in
-`signoff/pending` with its figure.
+The block is not signed off. The second whole sign-off run (`signoff-2`,
+flow of commit `4904f94`) passed timing in both modes at every corner,
+DRC, LVS, routing, parasitics, electrical, structure, crossings, the bench,
+coverage and mutants. It failed because the clock pins of the four maps
+hung on the lane clock gate's tree: equivalence and the RTL check found
+them, every gate-level case failed, and power and IR drop, which run the
+workload on the final netlist, could not run. Commit `8244ff2` hangs SRAM
+clock pins only under the register taps. The run with that fix is the
+next record. Each open item stands in `signoff/pending` with its figure.
 
 Closed: the specification, interface description and review table
 (`doc/`), the bit-exact reference model and its vectors, the full RTL at
 `LANES = 3`, the self-checking bench (12 runs, every output pixel
 checked), coverage and mutants, the constraints by mode, the flow through
 the designed floorplan, pins, power grid, bit-sliced columns, scan chains,
-the designed clock trunk, routing with no router violation, and the GDS.
+the designed clock trunk, routing and the GDS with no DRC class beyond a
+stock block.
 
 Open:
 
-- the clock-tree script names an instance like a net (`clk_gated_0_1_0`),
-  so sign-off cannot read the final netlist: equivalence, gate-level
-  simulation, structure, crossings, power and IR drop did not run;
-- the 34 clock trunk nets carry no extracted parasitics, so insertion and
-  skew are estimates;
-- 5,285 DRC markers in the power grid's via arrays (V8 and M8 spacing),
-  and one VDD to VSS short on M8;
-- three scan outputs without a port buffer;
-- the own scripts (insertion and skew, SLVT share, slots, scan shift) ran
-  on the placed database, not yet on the routed one, and the hand-off
-  views were made only as a trial from the placed database;
+- equivalence, gate-level simulation, power and IR drop on a layout with
+  the maps on the register clock;
+- no sign-off run recorded in `runs/signoff.csv`;
+- the own scripts (SLVT share, slots, scan shift) and the hand-off views
+  have not yet run on a routed database that sign-off accepts;
 - the cell count: three lanes synthesize to 44,259 cells, below the
   planned 49,000 (four lanes would give about 49,100; see `synth-1`).
 
