@@ -51,9 +51,9 @@
       "+test=stream_errors",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=resets_both +seed=1",
-      "+test=resets_both +seed=2",
-      "+test=apb"
+      "+test=resets_both",
+      "+test=apb",
+      "+test=frame_end"
     ]
   },
   "spec": "doc/specification.rst",

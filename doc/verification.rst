@@ -19,6 +19,16 @@ and ``python3 model/test_model.py`` checks the model against hand-computed
 values. Registers and memories start from random values in every run, as
 they do at gate level.
 
+The vectors of the ``frame_end`` run are packed, so that a whole frame
+takes 0.65 MB (wuc Test Vectors, section 2). Its input is written as runs
+of equal pixels. Its expected output holds the image lines word by word
+and each line of flat color as one CRC-32, which the generator computes
+from the model's output for that line. The bench forms the CRC of the same
+pixels and compares it at the end of the line, so every pixel is checked.
+A single wrong word always changes the CRC. One changed CRC entry (line
+1000) and one changed word (line 2 of the next frame), each tried in a
+scratch copy of the vectors, made the run fail.
+
 The testbench checks the following in every run.
 
 =======================  ======================================================
@@ -47,39 +57,48 @@ the same list from ``design.json``.
 ======
 
 The twelve runs are listed below with their stimulus and what they check
-beyond the items of section 1. The times are wall-clock times of one
-``make bench``, 5.3 s in all against the limit of 40 s.
+beyond the items of section 1. Sign-off accepts at most twelve runs, so
+the two seeds of ``resets_both`` were joined into one run of two passes
+when ``frame_end`` was added. The times are wall-clock times of one
+``make bench`` on the shared machine, 22.0 s in all against the limit of
+40 s.
 
 =================  ======================================  ===========================================  ============
 Run                Stimulus                                Checks                                       Time
 =================  ======================================  ===========================================  ============
-``workload``       one gapless frame of 130 lines,         line time, latency and BLEND_CYCLES          1.93 s
+``workload``       one gapless frame of 130 lines,         line time, latency and BLEND_CYCLES          1.53 s
                    realistic maps and image, weights       figures, limiter and dither activity,
                    1638, 1229, 819, 410                    activity for power
-``frames``         16 frames of 2 lines, full-range maps,  blend arithmetic (section 4), weight latch   0.77 s
+``frames``         16 frames of 2 lines, full-range maps,  blend arithmetic (section 4), weight latch   0.46 s
                    a weight set each, early ``tuser``      against a commit in the window, map write
                    between frames                          to the unused row 15 in the window
-``dda``            node differences of +1, -1, +64, -64    pixel interpolation in every column,         0.21 s
+``dda``            node differences of +1, -1, +64, -64    pixel interpolation in every column,         0.12 s
                    and the largest, row-fraction ties      node-row rounding
                    on line 1
-``extremes``       saturating blend, matrix maxima in      matrix limits, every limiter bin, dither     0.23 s
+``extremes``       saturating blend, matrix maxima in      matrix limits, every limiter bin, dither     0.13 s
                    every limiter bin, dark runs            top clamp and negative errors at zero
-``gaps``           3 lines with input gaps of fixed and    gaps pass to the output, next-line errors    0.27 s,
-                   random patterns, seeds 1 and 2          kept in place across gaps                    0.25 s
-``stream_errors``  mid-frame start, spurious and missing   DISCARD, LINE_ERROR, EARLY_FRAME set, and    0.33 s
+``gaps``           3 lines with input gaps of fixed and    gaps pass to the output, next-line errors    0.14 s,
+                   random patterns, seeds 1 and 2          kept in place across gaps                    0.14 s
+``stream_errors``  mid-frame start, spurious and missing   DISCARD, LINE_ERROR, EARLY_FRAME set, and    0.15 s
                    ``tlast``, early ``tuser``              cleared by W1C while the stream runs
-``reset_core``     ``rst_n`` during a map commit at        no OKAY after the core entered reset,        0.16 s
+``reset_core``     ``rst_n`` during a map commit at        no OKAY after the core entered reset,        0.14 s
                    column 700, source continues            accesses in the first cycle after it,
                                                            next frame with the committed weights
 ``reset_apb``      ``presetn`` during a core-bound read,   the read is served, reset values, eight      0.12 s
                    then eight ``presetn`` pulses           accesses set up around the first edge
                                                            after the rise
-``resets_both``    78 trials of one or both resets swept   outcome of every interrupted commit, no      0.41 s,
-                   over a map write or weight commit from  withdrawn write lands, then a frame cut by   0.46 s
-                   a random state, seeds 1 and 2           both resets
-``apb``            register traffic before and during a    reset values, read-only and unmapped         0.18 s
+``resets_both``    two passes of 78 trials of one or both  outcome of every interrupted commit, no      0.47 s
+                   resets swept over a map write or        withdrawn write lands, then a frame cut by
+                   weight commit from a random state       both resets
+``apb``            register traffic before and during a    reset values, read-only and unmapped         0.13 s
                    frame                                   addresses, every RW bit, zero-wait reads,
                                                            core-bound accesses in core reset
+``frame_end``      one whole gapless frame and 4 lines of  frame end after pixel (1919, 1919) with      18.46 s
+                   the next, maps of all 16 node rows,     ``tready`` low in the next cycle, the next
+                   weights changed between the frames;     window and BLEND_CYCLES after a whole
+                   images on lines 0, 1, 1918, 1919 and    frame, next-line errors cleared at the
+                   in the next frame, one flat color a     frame start, node rows 2 to 15 and every
+                   line on lines 2 to 1917                 strip through the flat lines
 =================  ======================================  ===========================================  ============
 
 3 Figures
@@ -94,8 +113,29 @@ Line time, gapless        1920 cycles             1920 cycles   ``workload``
 Pixel latency             14 cycles               11 cycles     every run
 Frame-start blend         216 cycles              104 cycles    ``workload``,
 (BLEND_CYCLES)                                                  ``frames``, ``apb``
-Bench time, 12 runs       40 s                    5.3 s         all
+Bench time, 12 runs       40 s                    22.0 s        all
 ========================  ======================  ============  =============
+
+The wall-clock times of the function checks were measured on the shared
+machine with four jobs, before and after ``frame_end`` was added, and are
+given below. The ``frame_end`` run is the costliest part of them.
+
+==================================================  ============  ============
+Step                                                Before        After
+==================================================  ============  ============
+``python3 model/gen_cases.py``                      19.7 s        108 s
+``make -j 4 bench``, build and runs                 28.8 s        47.5 s
+Runs within it                                      3.9 s         22.0 s
+Sign-off, ``--only bench,coverage,mutants -j 4``    3 min 6 s     3 min 50 s
+RTL simulation reported by sign-off                 3.8 s         21.6 s
+==================================================  ============  ============
+
+The model computes ``frame_end`` in 97 s, about 38 ms a line, and holds
+1.1 GB while it does. Its arithmetic is unchanged. The generator and the
+sign-off function checks now take about six minutes together on four
+jobs. In CI they run beside the flow through placement, which took 14 min
+42 s in the place-6 run record, so the job should keep its length. The
+whole CI job was not run to confirm this.
 
 4 Blend arithmetic
 ==================
@@ -109,9 +149,10 @@ the limiter and the dither. Row 0 is seen exactly on line 0, where the
 strip equals row 0, and with little change on the next lines. Row 1
 enters line 1 only as 1/128 of its difference to row 0, so a one-LSB
 change of row 1 moves line 1 with a probability near 1/128. Row 2 is
-blended on line 0 of every frame but is seen only from line 129 on. A
-frame of a few lines therefore shows the 144 blended coefficients of row
-0, and several frames with different weights show many sums.
+blended on line 0 of every frame but is seen only from line 129 on, and
+rows 3 to 15 only in the whole frame of ``frame_end``. A frame of a few
+lines therefore shows the 144 blended coefficients of row 0, and several
+frames with different weights show many sums.
 
 A one-LSB change of a coefficient changes the matrix output by one level
 only where the input channel that it multiplies is near full scale and the
@@ -180,7 +221,8 @@ Sets   Weights                      Row-0 sums
 ===============
 
 Line and branch coverage are measured by sign-off over all runs. The
-results are given below.
+results are given below. They are those of the sign-off run with
+``frame_end``, and equal those before it.
 
 ==========  ======  ========
 Measure     Limit   Result
@@ -239,6 +281,11 @@ several bits set. The earlier cases blend mostly with weights 4096, 0, 0,
 0, so grid 3 never reached those carries. Mutant 0 changes the sum by
 plus or minus 4 and needs a sum within 4 of a tie (section 4.2).
 
+The default draw was run again with ``frame_end`` added and the two
+``resets_both`` seeds joined in one run. It again catches 29 of 30 over
+all modules and 20 of 20 in control logic, and mutant 6 is again the only
+survivor.
+
 6.2 Lane clock gate enable
 --------------------------
 
@@ -274,16 +321,16 @@ survivors.
 6.3 Second draw
 ---------------
 
-A second draw (``--seed 2``) was run on the final case set, and again
-after the check of mutant 104 below was added to the ``apb`` run. The
-results are given below.
+A second draw (``--seed 2``) was run on the final case set, again after
+the check of mutant 104 below was added to the ``apb`` run, and again
+with ``frame_end``. The results are given below.
 
-=====================  =================  =================  ========
-Draw                   First run          With the check     Bar
-=====================  =================  =================  ========
-All modules            29 of 30 (96.7%)   29 of 30 (96.7%)   85%
-Control logic          18 of 20 (90%)     19 of 20 (95%)     70%
-=====================  =================  =================  ========
+=====================  =================  =================  =================  ========
+Draw                   First run          With the check     With frame_end     Bar
+=====================  =================  =================  =================  ========
+All modules            29 of 30 (96.7%)   29 of 30 (96.7%)   29 of 30 (96.7%)   85%
+Control logic          18 of 20 (90%)     19 of 20 (95%)     20 of 20 (100%)    70%
+=====================  =================  =================  =================  ========
 
 Its survivors are given below.
 
@@ -292,7 +339,7 @@ Mutant    Change                                               Outcome
 ========  ===================================================  =========================================
 14        bit 5 of the ``strip`` SRAM address stuck at 0       unreachable, at most two strips are live
 104       ``rd`` stuck at 1 in ``rd && sel_blend_cycles``      caught by ``apb``
-106       ``line_current == LAST_LINE - 1`` stuck at 0         needs a frame of 1920 lines
+106       ``line_current == LAST_LINE - 1`` stuck at 0         caught by ``frame_end``
 ========  ===================================================  =========================================
 
 Bit 5 is the high bit of the strip slot ``y & 3``. The strip of line y +
@@ -309,19 +356,31 @@ these accesses must end OKAY without a wait state, because none needs the
 core (interface description, section 5.1). The mutant then fails with three wait states
 and, in core reset, with ``apb_pslverr``.
 
-Mutant 106 keeps the frame from ending after line 1919. A whole frame is
-3.7 million pixels, about 28 s of simulation at the rate of the
-``workload`` run, and every mutant and gate-level run would repeat it. No
-run therefore reaches the end of a frame.
+Mutant 106 keeps the frame from ending after line 1919, so
+``s_axis_tready`` stays high in the cycle after pixel (1919, 1919). The
+``frame_end`` run expects it low there and fails in that cycle. Sign-off
+caught the mutant in that run in 35 s. The same change was also made by
+hand in a scratch copy of the RTL and run with ``make bench-frame_end``,
+which failed as follows::
+
+    BENCH FAIL frame_end: cycle 3753449, 3753449.00 ns: s_axis_tready is 1, expected 0 (between frames)
 
 7 Not covered
 =============
 
-No run covers a whole frame of 1920 lines, so the frame end after line
-1919 is not simulated, and node rows from 3 on are blended but never seen
-at the output. Scan test mode is not run by the testbench. The gate-level
-runs of the same list belong to the full sign-off run and are not
-reported here.
+The ``frame_end`` run covers one whole frame, so the frame end after
+line 1919 and the window that follows are simulated, and node rows 3 to
+15 reach the output on its lines of flat color. A scratch copy of the RTL
+that reads map row 4 in place of row 3 passed every other run and failed
+``frame_end`` by CRC from output line 258 on. The flat lines are checked
+by CRC only, so a failure there names the line and not the pixel.
+
+Scan test mode is not run by the testbench. The gate-level runs of the
+same list belong to the full sign-off run and are not reported here.
+``frame_end`` was not run at gate level. At the gate-level speed of the
+last full sign-off run, about 20 us of simulated time a second, it would
+take about three minutes for each of the four starts on each netlist.
+This is an estimate.
 
 8 Own checks
 ============

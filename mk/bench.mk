@@ -27,11 +27,15 @@ test: bench xcheck
 # dependence on initial values shows here first.
 BENCH_START := +verilator+seed+1 +verilator+rand+reset+2
 
+# Compile jobs of the Verilator build, kept low because the machine is
+# shared with flow runs
+BENCH_JOBS ?= 4
+
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_FILES) design.json
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	    --x-initial unique --x-assign unique \
-	    --top-module wuc_tb -Mdir $(BENCH_DIR)/obj -j 0 \
+	    --top-module wuc_tb -Mdir $(BENCH_DIR)/obj -j $(BENCH_JOBS) \
 	    $(BENCH_RTL) $(BENCH_FILES) -v $(BENCH_CELLS) > $(BENCH_DIR)/build.log 2>&1 \
 	    || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 

@@ -7,9 +7,11 @@
 import itertools
 import os
 import random
+import struct
 import sys
 import textwrap
 import time
+import zlib
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
@@ -170,9 +172,47 @@ def write_hex(path, values, digits):
         handle.write("".join("%0*x\n" % (digits, value) for value in values))
 
 
-def write_case(name, maps, rows, weight_sets, stream, events=()):
+def input_word(tuser, tlast, data):
+    return (tuser << 37) | (tlast << 36) | data
+
+
+def line_crc(words):
+    return zlib.crc32(struct.pack("<%dI" % len(words), *words))
+
+
+def packed_input(stream):
+    # One entry for each run of equal transfers
+    return [(sum(1 for _ in run) << 40) | input_word(*transfer)
+            for transfer, run in itertools.groupby(stream)]
+
+
+def output_lines(output):
+    # Output words split after each tlast
+    start = 0
+    for index, word in enumerate(output):
+        if (word >> 30) & 1 or index == len(output) - 1:
+            yield output[start:index + 1]
+            start = index + 1
+
+
+def packed_output(output, whole_lines):
+    # Lines in whole_lines as runs of equal words, the others as one CRC each
+    entries = []
+    for line, words in enumerate(output_lines(output)):
+        if line in whole_lines:
+            entries += [(sum(1 for _ in run) << 40) | word
+                        for word, run in itertools.groupby(words)]
+        else:
+            entries.append((len(words) << 40) | (1 << 32) | line_crc(words))
+    return entries
+
+
+def write_case(name, maps, rows, weight_sets, stream, events=(), whole_lines=None):
+    # whole_lines, where given, selects the packed form of in.hex and out.hex
     statistics = model.new_statistics()
     output = model.process_stream(maps, weight_sets, stream, events, rows, statistics)
+    packed = whole_lines is not None
+    require(not (packed and events), name + ": a packed case has no events")
 
     directory = os.path.join(CASES, name)
     os.makedirs(directory, exist_ok=True)
@@ -188,13 +228,20 @@ def write_case(name, maps, rows, weight_sets, stream, events=()):
     write_hex(os.path.join(directory, "maps.hex"), map_words, 27)
     write_hex(os.path.join(directory, "weights.hex"),
               [model.pack_weights(weights) for weights in weight_sets], 13)
-    write_hex(os.path.join(directory, "in.hex"),
-              [(tuser << 37) | (tlast << 36) | data for tuser, tlast, data in stream], 10)
-    write_hex(os.path.join(directory, "out.hex"), output, 8)
+    if packed:
+        inputs = packed_input(stream)
+        outputs = packed_output(output, whole_lines)
+        write_hex(os.path.join(directory, "in.hex"), inputs, 16)
+        write_hex(os.path.join(directory, "out.hex"), outputs, 16)
+    else:
+        inputs = [input_word(*transfer) for transfer in stream]
+        outputs = output
+        write_hex(os.path.join(directory, "in.hex"), inputs, 10)
+        write_hex(os.path.join(directory, "out.hex"), outputs, 8)
     if events:
         write_hex(os.path.join(directory, "events.hex"),
                   [(kind << 28) | index for kind, index in events], 8)
-    lengths = [len(stream), len(output), len(weight_sets), rows, len(events), 0, 0, 0]
+    lengths = [len(inputs), len(outputs), len(weight_sets), rows, len(events), int(packed), 0, 0]
     write_hex(os.path.join(directory, "len.hex"), lengths, 8)
 
     starts = [index for index, word in enumerate(output) if word >> 31]
@@ -204,6 +251,8 @@ def write_case(name, maps, rows, weight_sets, stream, events=()):
 
     statistics["inputs"] = len(stream)
     statistics["outputs"] = len(output)
+    statistics["in_entries"] = len(inputs)
+    statistics["out_entries"] = len(outputs)
     statistics["weight_sets"] = len(weight_sets)
     statistics["rows"] = rows
     statistics["events"] = len(events)
@@ -618,6 +667,53 @@ def case_apb():
     return write_case("apb", maps, 3, [(1024, 1024, 1024, 1024)], frame_stream(scene(102, 2, 700)))
 
 
+# ---------------------------------------------------------------------------
+# Frame end: one whole frame and the start of the next
+# ---------------------------------------------------------------------------
+
+FRAME_END_WEIGHTS = [(1229, 1638, 819, 410), (410, 819, 1638, 1229)]
+FRAME_END_FOLLOWING = 4
+
+
+def flat_line(color):
+    inside = (0, 0, model.pack_pixel(*color))
+    last = (0, 1, model.pack_pixel(*color))
+    return [inside] * (WIDTH - 1) + [last]
+
+
+def flat_colors(rng, count):
+    # One color a line, full white on one line in eight for the limiter
+    colors = []
+    for _ in range(count):
+        if rng.randrange(8) == 0:
+            colors.append((4095, 4095, 4095))
+        else:
+            colors.append(tuple(rng.randrange(4096) for _ in range(3)))
+    return colors
+
+
+def case_frame_end():
+    rng = random.Random(111)
+    maps = calibration_maps(112, 16)
+    top = scene(113, 2)
+    bottom = scene(114, 2, 400)
+    following = scene(115, FRAME_END_FOLLOWING, 800)
+
+    stream = frame_stream(top)
+    for color in flat_colors(rng, model.HEIGHT - 4):
+        stream += flat_line(color)
+    stream += frame_stream(bottom, start=False)
+    stream += frame_stream(following)
+
+    last = model.HEIGHT - 1
+    whole = {0, 1, last - 1, last} | set(range(model.HEIGHT, model.HEIGHT + FRAME_END_FOLLOWING))
+    stats = write_case("frame_end", maps, 16, FRAME_END_WEIGHTS, stream, whole_lines=whole)
+    require(stats["frames"] == 2 and stats["early_frames"] == 0, "frame_end: frame count")
+    require(stats["outputs"] == (model.HEIGHT + FRAME_END_FOLLOWING) * WIDTH, "frame_end: output")
+    require(sum(stats["limiter_bins"]) > 100 * WIDTH, "frame_end: limiter hardly acts")
+    return stats
+
+
 CASE_LIST = [
     ("workload", case_workload,
      "One gapless frame of 130 lines with realistic maps and weights 1638, 1229, 819 and "
@@ -668,6 +764,13 @@ CASE_LIST = [
     ("apb", case_apb,
      "An ordinary frame of 2 lines with weights 1024 each, for register traffic during "
      "the frame."),
+    ("frame_end", case_frame_end,
+     "One whole frame of 1920 lines over maps of all 16 node rows with weights 1229, "
+     "1638, 819 and 410, then 4 lines of the next frame with weights 410, 819, 1638 and "
+     "1229. Lines 0, 1, 1918 and 1919 and the next frame carry images and are stored "
+     "whole. Lines 2 to 1917 are flat fields of one random color each, full white on "
+     "about one line in eight, and are checked by their CRC. The tuser pixel of the "
+     "next frame follows pixel (1919, 1919) at once."),
 ]
 
 
@@ -689,7 +792,6 @@ def write_readme(summary):
         ["``in.hex``", "inputs", "10 digits, tuser 37, tlast 36, pixel 35:0"],
         ["``out.hex``", "outputs", "8 digits, tuser 31, tlast 30, pixel 29:0"],
         ["``events.hex``", "events", "8 digits, kind 31:28, input index 27:0"],
-        ["``crc.hex``", "lines", "CRC-32 of each output line"],
     ])
     lengths = rst_table(["Word", "Content"], [
         ["0", "number of entries in ``in.hex``"],
@@ -697,8 +799,15 @@ def write_readme(summary):
         ["2", "number of weight sets in ``weights.hex``"],
         ["3", "map rows R to program, nodes 0 to 16R-1 of every grid"],
         ["4", "number of entries in ``events.hex``, 0 if the file is absent"],
-        ["5", "number of entries in ``crc.hex``, 0 if the file is absent"],
+        ["5", "1 for a packed case, else 0"],
         ["6, 7", "spare, zero in every case"],
+    ])
+    packing = rst_table(["File", "Bits", "Content"], [
+        ["``in.hex``", "63:40", "repeat count, at least 1"],
+        ["", "39:0", "tuser, tlast and pixel as in the plain form"],
+        ["``out.hex``", "63:40", "number of output pixels that the entry covers"],
+        ["", "39:32", "check: 0 for equal words, 1 for a CRC-32"],
+        ["", "31:0", "output word as in the plain form, or CRC-32"],
     ])
     events = rst_table(["Kind", "Action before the input is presented"], [
         ["1", "``rst_n`` low for its minimum length (25 ns)"],
@@ -709,11 +818,15 @@ def write_readme(summary):
     cases = rst_table(["Case", "Inputs", "Outputs", "Weight sets", "Map rows", "Events"],
                       [[name, stats["inputs"], stats["outputs"], stats["weight_sets"],
                         stats["rows"], stats["events"]] for name, stats, _ in summary])
+    packed = " ".join("``%s`` is packed in %d input and %d output entries." %
+                      (name, stats["in_entries"], stats["out_entries"])
+                      for name, stats, _ in summary if stats["in_entries"] != stats["inputs"])
     notes = "\n\n".join("``%s``\n%s" % (name, textwrap.fill(description, 76, initial_indent="    ",
                                                               subsequent_indent="    "))
                           for name, _, description in summary)
 
-    text = README.format(files=files, lengths=lengths, events=events, cases=cases, notes=notes)
+    text = README.format(files=files, lengths=lengths, packing=packing, events=events,
+                         cases=cases, packed=textwrap.fill(packed, 76), notes=notes)
     with open(os.path.join(CASES, "README.rst"), "w") as handle:
         handle.write(text)
 
@@ -756,11 +869,20 @@ beyond the programmed rows are zero and are not used. The output words of a
 frame depend only on the maps, the weight set that the frame latched and
 the pixels accepted in that frame.
 
-No case uses ``crc.hex``, because every expected output is stored whole.
-Where it is present it holds the CRC-32 (IEEE 802.3, reflected, initial
-value and final XOR 0xFFFFFFFF) of the pixels of each output line, each
-pixel taken as the 4 bytes of its output word, least significant byte
-first.
+A long stream is written in the packed form, in which word 5 of
+``len.hex`` is 1, ``in.hex`` and ``out.hex`` hold 16 digits an entry, and
+words 0 and 1 count entries rather than pixels. An input entry is sent as
+many times as its count says, and an output entry covers as many output
+pixels. The fields of a packed entry are given below.
+
+{packing}
+
+With check 0 every pixel that the entry covers equals the word, and with
+check 1 the CRC-32 of those pixels equals it. The CRC-32 is that of IEEE
+802.3 (reflected, initial value and final XOR 0xFFFFFFFF), taken over the
+output words, 4 bytes each and least significant byte first. The generator
+computes it from the model's output, one entry for each output line that
+is not stored whole. A packed case has no events.
 
 3 Weight commits
 ================
@@ -791,9 +913,11 @@ holds only the output of the inputs after the last core reset.
 5 Cases
 =======
 
-The sizes of the cases are given below.
+The sizes of the cases are given below, in pixels.
 
 {cases}
+
+{packed}
 
 The cases hold the following streams.
 

@@ -14,7 +14,6 @@ module wuc_tb;
     localparam int  MAX_IN        = 1 << 19;
     localparam int  MAX_OUT       = 1 << 19;
     localparam int  MAX_EVENTS    = 1024;
-    localparam int  MAX_CRC       = 8192;
     localparam int  MAX_FRAMES    = 256;
     localparam int  MAX_ERRORS    = 10;
 
@@ -228,17 +227,34 @@ module wuc_tb;
     logic [31:0]  len_mem    [0:7];
     logic [107:0] map_mem    [0:1023];
     logic [51:0]  weight_mem [0:MAX_FRAMES-1];
-    logic [39:0]  in_mem     [0:MAX_IN-1];
-    logic [31:0]  out_mem    [0:MAX_OUT-1];
+    logic [63:0]  in_mem     [0:MAX_IN-1];
+    logic [63:0]  out_mem    [0:MAX_OUT-1];
     logic [31:0]  event_mem  [0:MAX_EVENTS-1];
-    logic [31:0]  crc_mem    [0:MAX_CRC-1];
 
-    int n_in     = 0;
-    int n_out    = 0;
-    int n_frames = 0;
-    int n_rows   = 0;
-    int n_events = 0;
-    int n_crc    = 0;
+    int n_in        = 0;
+    int n_out       = 0;
+    int n_frames    = 0;
+    int n_rows      = 0;
+    int n_events    = 0;
+    bit packed_form = 1'b0;
+    int in_pixels   = 0;
+    int out_pixels  = 0;
+
+    // Packed entries carry a repeat count in bits 63:40, and expected
+    // output entries a check kind in bits 39:32.
+    localparam logic [7:0] CHECK_CRC = 8'd1;
+
+    function automatic int in_count(int index);
+        return packed_form ? int'(in_mem[index][63:40]) : 1;
+    endfunction
+
+    function automatic int out_count(int index);
+        return packed_form ? int'(out_mem[index][63:40]) : 1;
+    endfunction
+
+    function automatic bit out_by_crc(int index);
+        return packed_form && out_mem[index][39:32] == CHECK_CRC;
+    endfunction
 
     task automatic load_case();
         string dir;
@@ -256,11 +272,12 @@ module wuc_tb;
         n_frames = int'(len_mem[2]);
         n_rows   = int'(len_mem[3]);
         n_events = int'(len_mem[4]);
-        n_crc    = int'(len_mem[5]);
-        if (n_in < 1 || n_in > MAX_IN || n_out > MAX_OUT || n_frames < 1 || n_frames > MAX_FRAMES
-            || n_rows < 1 || n_rows > 16 || n_events > MAX_EVENTS || n_crc > MAX_CRC) begin
+        packed_form = len_mem[5] == 32'd1;
+        if (n_in < 1 || n_in > MAX_IN || n_out < 1 || n_out > MAX_OUT || n_frames < 1
+            || n_frames > MAX_FRAMES || n_rows < 1 || n_rows > 16 || n_events > MAX_EVENTS
+            || len_mem[5] > 32'd1 || (packed_form && n_events > 0)) begin
             fail($sformatf("len.hex out of range: %0d %0d %0d %0d %0d %0d",
-                           n_in, n_out, n_frames, n_rows, n_events, n_crc));
+                           n_in, n_out, n_frames, n_rows, n_events, len_mem[5]));
             $finish;
         end
 
@@ -270,31 +287,35 @@ module wuc_tb;
         $readmemh({dir, "maps.hex"}, map_mem);
         weight_mem[n_frames-1] = {52{1'b1}};
         $readmemh({dir, "weights.hex"}, weight_mem, 0, n_frames - 1);
-        in_mem[n_in-1] = {40{1'b1}};
+        in_mem[n_in-1] = {64{1'b1}};
         $readmemh({dir, "in.hex"}, in_mem, 0, n_in - 1);
-        if (n_out > 0) begin
-            out_mem[n_out-1] = 32'hFFFF_FFFF;
-            $readmemh({dir, "out.hex"}, out_mem, 0, n_out - 1);
-        end
+        out_mem[n_out-1] = {64{1'b1}};
+        $readmemh({dir, "out.hex"}, out_mem, 0, n_out - 1);
         if (n_events > 0) begin
             event_mem[n_events-1] = 32'hFFFF_FFFF;
             $readmemh({dir, "events.hex"}, event_mem, 0, n_events - 1);
         end
-        if (n_crc > 0) begin
-            crc_mem[n_crc-1] = 32'hFFFF_FFFF;
-            $readmemh({dir, "crc.hex"}, crc_mem, 0, n_crc - 1);
-        end
         if (map_mem[1023] == {108{1'b1}} || weight_mem[n_frames-1] == {52{1'b1}}
-            || in_mem[n_in-1] == {40{1'b1}}
-            || (n_out > 0 && out_mem[n_out-1] == 32'hFFFF_FFFF)
-            || (n_events > 0 && event_mem[n_events-1] == 32'hFFFF_FFFF)
-            || (n_crc > 0 && crc_mem[n_crc-1] == 32'hFFFF_FFFF)) begin
+            || in_mem[n_in-1] == {64{1'b1}} || out_mem[n_out-1] == {64{1'b1}}
+            || (n_events > 0 && event_mem[n_events-1] == 32'hFFFF_FFFF)) begin
             fail({"a file in ", dir, " is missing or shorter than len.hex says"});
             $finish;
         end
-        if (n_out == 0 && n_crc == 0) begin
-            fail("the case lists no expected output");
-            $finish;
+
+        // Entry fields and the pixel counts that they describe
+        for (int i = 0; i < n_in; i++) begin
+            if (in_mem[i][39:38] != 0 || (packed_form ? in_count(i) < 1 : in_mem[i][63:40] != 0)) begin
+                fail($sformatf("in.hex entry %0d is not valid: %h", i, in_mem[i]));
+                $finish;
+            end
+            in_pixels += in_count(i);
+        end
+        for (int i = 0; i < n_out; i++) begin
+            if (packed_form ? (out_count(i) < 1 || out_mem[i][39:32] > CHECK_CRC) : out_mem[i][63:32] != 0) begin
+                fail($sformatf("out.hex entry %0d is not valid: %h", i, out_mem[i]));
+                $finish;
+            end
+            out_pixels += out_count(i);
         end
         for (int i = 0; i < n_events; i++) begin
             int kind;
@@ -426,6 +447,7 @@ module wuc_tb;
     int            column         = 0;
     int            line           = 0;
     int            frames_started = 0;
+    int            frames_ended   = 0;
     int            stall_cycles   = 0;
     bit            core_armed     = 1'b0;
     int            path_cycle [$];
@@ -439,6 +461,7 @@ module wuc_tb;
     logic [39:0]   beat            = '0;
     bit            beat_taken      = 1'b0;
     int            next_in         = 0;
+    int            in_repeat       = 0;
     int            gap_left        = 0;
     int            gap_cycles      = 0;
     bit            gap_chosen      = 1'b0;
@@ -454,12 +477,12 @@ module wuc_tb;
     bit            compare_armed   = 1'b0;
     bit            compare_on      = 1'b0;
     int            out_index       = 0;
+    int            out_entry       = 0;
+    int            out_repeat      = 0;
     int            out_frames      = 0;
     int            out_line        = 0;
     int            out_column      = 0;
     logic [31:0]   crc             = 32'hFFFF_FFFF;
-    int            crc_index       = 0;
-    int            crc_pixels      = 0;
     int            line_first      = -1;
     int            worst_line      = 0;
     int            worst_latency   = 0;
@@ -492,6 +515,7 @@ module wuc_tb;
             column = 0;
             line++;
             if (line == FRAME_LINES) begin
+                frames_ended++;
                 end_frame();
                 return 1'b0;
             end
@@ -604,29 +628,25 @@ module wuc_tb;
             out_line   = 0;
             out_column = 0;
         end
-        if (n_out > 0) begin
-            if (out_index >= n_out)
-                fail($sformatf("extra output pixel %08h after the %0d expected", word, n_out));
-            else if (word !== out_mem[out_index])
+        if (out_entry >= n_out) begin
+            fail($sformatf("extra output pixel %08h after the %0d expected", word, out_pixels));
+        end else begin
+            if (out_by_crc(out_entry))
+                crc = crc_word(crc, word);
+            else if (word !== out_mem[out_entry][31:0])
                 fail($sformatf("output pixel %0d (line %0d, column %0d of the output): expected %08h, got %08h",
-                               out_index, out_line, out_column, out_mem[out_index], word));
-        end
-        out_index++;
-
-        if (n_crc > 0) begin
-            crc = crc_word(crc, word);
-            crc_pixels++;
-            if (word[30]) begin
-                if (crc_index >= n_crc)
-                    fail($sformatf("extra output line %0d", crc_index));
-                else if (~crc != crc_mem[crc_index])
-                    fail($sformatf("CRC of output line %0d: expected %08h, got %08h",
-                                   crc_index, crc_mem[crc_index], ~crc));
-                crc_index++;
+                               out_index, out_line, out_column, out_mem[out_entry][31:0], word));
+            out_repeat++;
+            if (out_repeat == out_count(out_entry)) begin
+                if (out_by_crc(out_entry) && ~crc != out_mem[out_entry][31:0])
+                    fail($sformatf("CRC of output pixels %0d to %0d (ending on line %0d of the output): expected %08h, got %08h",
+                                   out_index + 1 - out_repeat, out_index, out_line, out_mem[out_entry][31:0], ~crc));
                 crc        = 32'hFFFF_FFFF;
-                crc_pixels = 0;
+                out_repeat = 0;
+                out_entry++;
             end
         end
+        out_index++;
 
         if (line_first < 0)
             line_first = cycle;
@@ -746,7 +766,11 @@ module wuc_tb;
         if (beat_taken) begin
             beat_valid = 1'b0;
             if (beat_is_stream) begin
-                next_in++;
+                in_repeat++;
+                if (in_repeat == in_count(next_in)) begin
+                    next_in++;
+                    in_repeat = 0;
+                end
                 gap_chosen = 1'b0;
             end
         end
@@ -764,7 +788,7 @@ module wuc_tb;
                         traffic_mode = 1;
                 end
             end else if (stream_on && next_in < n_in && !source_hold) begin
-                if (next_event < n_events && int'(event_mem[next_event][27:0]) == next_in) begin
+                if (next_event < n_events && int'(event_mem[next_event][27:0]) == next_in && in_repeat == 0) begin
                     events_started++;
                     next_event++;
                     if (event_mem[next_event-1][31:28] != 4'(EV_APB))
@@ -778,7 +802,7 @@ module wuc_tb;
                         gap_left--;
                         gap_cycles++;
                     end else begin
-                        beat           = in_mem[next_in];
+                        beat           = in_mem[next_in][39:0];
                         beat_valid     = 1'b1;
                         beat_is_stream = 1'b1;
                     end
@@ -1112,7 +1136,7 @@ module wuc_tb;
     int  window_commits   = 0;
 
     function automatic bit blend_checked_run();
-        return is_test("workload") || is_test("frames") || is_test("apb");
+        return is_test("workload") || is_test("frames") || is_test("apb") || is_test("frame_end");
     endfunction
 
     task automatic check_blend_cycles();
@@ -1671,11 +1695,13 @@ module wuc_tb;
 
     // Random traffic and APB state before each trial, then a reset of one
     // or both domains at a sweep of times through the handshake of a map
-    // write or, in every fourth group, a weight commit.
+    // write or, in every fourth group, a weight commit. The sweep runs
+    // twice with new random draws, and the weight-commit groups of the
+    // second pass fall on other times.
     task automatic reset_trials();
-        int trials;
-        trials = 3 * 26;
-        for (int trial = 0; trial < trials; trial++) begin
+        int sweep;
+        sweep = 3 * 26;
+        for (int trial = 0; trial < 2 * sweep; trial++) begin
             int  kind;
             int  grid;
             int  node;
@@ -1685,7 +1711,7 @@ module wuc_tb;
             logic [51:0]  weights;
 
             kind      = trial % 3;
-            offset    = -2.0 + real'(trial / 3) * 1.3 + real'(random_below(10)) * 0.01;
+            offset    = -2.0 + real'((trial % sweep) / 3) * 1.3 + real'(random_below(10)) * 0.01;
             map_write = (trial / 3) % 4 != 2;
             grid      = heavy_grid();
             node      = random_below(16);
@@ -1809,8 +1835,8 @@ module wuc_tb;
 
     initial begin : watchdog
         real limit;
-        wait (n_in > 0);
-        limit = 200000.0 + real'(n_in) * 4.0 * period_ns + real'(n_rows) * 64.0 * 150.0;
+        wait (in_pixels > 0);
+        limit = 200000.0 + real'(in_pixels) * 4.0 * period_ns + real'(n_rows) * 64.0 * 150.0;
         #(limit);
         fail($sformatf("watchdog: run not finished after %0.0f ns (%s, %0d of %0d input entries)",
                        limit, state_text(), next_in, n_in));
@@ -1839,7 +1865,8 @@ module wuc_tb;
         end
         if (!(is_test("workload") || is_test("frames") || is_test("dda") || is_test("extremes")
               || is_test("gaps") || is_test("stream_errors") || is_test("reset_core")
-              || is_test("reset_apb") || is_test("resets_both") || is_test("apb"))) begin
+              || is_test("reset_apb") || is_test("resets_both") || is_test("apb")
+              || is_test("frame_end"))) begin
             $display("BENCH FAIL: unknown test %s", test_name);
             $finish;
         end
@@ -1852,8 +1879,9 @@ module wuc_tb;
         end
         core_events = core_resets_due > 0 || is_test("resets_both");
         gaps_run    = is_test("gaps");
-        $display("BENCH %s: seed %0d, clk %0.3f ns, %0d input entries, %0d output pixels, %0d weight sets, %0d map rows, %0d events",
-                 test_name, seed, period_ns, n_in, n_out, n_frames, n_rows, n_events);
+        $display("BENCH %s: seed %0d, clk %0.3f ns, %0d input pixels, %0d output pixels, %0d weight sets, %0d map rows, %0d events%s",
+                 test_name, seed, period_ns, in_pixels, out_pixels, n_frames, n_rows, n_events,
+                 packed_form ? $sformatf(", packed in %0d and %0d entries", n_in, n_out) : "");
 
         // Power-up reset of both domains
         #(3.3);
@@ -1931,10 +1959,8 @@ module wuc_tb;
             fail($sformatf("%0d of %0d events performed", events_done, n_events));
         if (path_cycle.size() != 0)
             fail($sformatf("%0d input pixels never left the output", path_cycle.size()));
-        if (n_out > 0 && out_index != n_out)
-            fail($sformatf("%0d output pixels compared, %0d expected", out_index, n_out));
-        if (n_crc > 0 && (crc_index != n_crc || crc_pixels != 0))
-            fail($sformatf("%0d output lines checked by CRC, %0d expected", crc_index, n_crc));
+        if (out_index != out_pixels)
+            fail($sformatf("%0d output pixels compared, %0d expected", out_index, out_pixels));
         if (!compare_on)
             fail("no output pixel was compared");
 
@@ -1951,6 +1977,9 @@ module wuc_tb;
         end
         if (blend_checked_run() && blend_reads == 0)
             fail("BLEND_CYCLES was never read after a frame start");
+        if (is_test("frame_end") && (frames_ended != 1 || frames_started != 2 || out_frames != 2))
+            fail($sformatf("%0d frames started, %0d ended after line 1919 and %0d left the output; expected 2, 1 and 2",
+                           frames_started, frames_ended, out_frames));
 
         if (is_test("workload")) begin
             $display("FIGURE line_cycles %0d", worst_line);
