@@ -61,7 +61,8 @@ beyond the items of section 1. Sign-off accepts at most twelve runs, so
 the two seeds of ``resets_both`` were joined into one run of two passes
 when ``frame_end`` was added. The times are wall-clock times of one
 ``make bench`` on the shared machine, 22.0 s in all against the limit of
-40 s.
+40 s. A second run under heavier load took 28.9 s, 23.9 s of it in
+``frame_end``.
 
 =================  ======================================  ===========================================  ============
 Run                Stimulus                                Checks                                       Time
