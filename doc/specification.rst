@@ -691,9 +691,9 @@ to every register and SRAM clock pin by the project's own script. The
 10.2 Power grid
 ---------------
 
-The standard-cell rails are on M1 and M2. The mesh is on M8 and M9,
-reached by via stacks to the rails and to the SRAMs' M4 power pins, with
-no power straps on M3 to M7. Static IR drop must stay within 2% per rail,
+The standard-cell rails are on M1 and M2. The straps are on M9, reached
+by via stacks to the rails and to the SRAMs' M4 power pins, with no power
+straps on M3 to M8. M8 carries the stacks' landings only. Static IR drop must stay within 2% per rail,
 counting 1.5 mW for each 256x128 and 64x256 macro and 0.8 mW for each
 64x64, 10.6 mW in all. The cell library is LVT and RVT, with SLVT only on
 paths that need it, at most 35% of cells.
@@ -702,11 +702,10 @@ The grid is sized for 100 mW: the 10.6 mW of the SRAMs, 83 mW that the
 placed cells draw at the timer's default switching activity, which
 overstates a real workload, and a margin for the clock tree, which is not
 yet built. At 0.63 V this is 160 mA, or 5.5 uA for each 1,000 um2 of the
-core. The straps on M8 and M9 are
-1.2 um wide, with a VDD and a VSS strap every 6.48 um on each layer. That
-pitch is also the largest that puts a whole strap of each net over every
-8.36 um register file, so that each SRAM reaches the mesh through its own
-via stacks. The block's supply pins are its M9 straps, and the drop is
+core. The M9 straps are 1.2 um wide, with
+a VDD and a VSS strap every 6.48 um. That pitch is also the largest that
+puts a whole strap of each net over every 8.36 um register file, so that
+each SRAM reaches the straps through its own via stacks. The block's supply pins are its M9 straps, and the drop is
 taken with the parent feeding each strap at points 50 um apart. The parts
 of the drop on one rail are given in the next table, with the resistances
 of the kit (0.4 ohm a square on M9).
@@ -722,9 +721,14 @@ Total                                                                        4.3
 ==========================  ===============================================  =======
 
 The total is 0.7% of the supply, which leaves the rest of the 2% for
-activity above the estimate and for a sparser feed from the parent. The M8
-straps cross every M9 strap and spread the current of a hot spot or a
-missing feed point over both layers.
+activity above the estimate and for a sparser feed from the parent.
+
+M8 holds no straps. M8 runs parallel to the rails, so a strap of one net
+would lie across the rail stacks of the other net every 0.54 um. pdngen
+leaves shorts there when M8 has a grid of its own, and refuses the grid
+(PDN-0179) when M8 shares the rails' grid. A strap of the parent's
+M9 that is missing or fed poorly is therefore not bridged by the block's
+grid.
 
 11 Test
 =======
