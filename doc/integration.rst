@@ -170,29 +170,30 @@ from an input to an output.
 ------------------------
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps. They are
-1.2 um wide and run north-south over the height of the core, one of each
-net every 6.48 um, alternating 3.24 um apart (33 of each in the current
-floorplan, the first ``VSS`` strap at x = 2.48 um). Inside the block, M8
-straps of the same width and pitch cross them. Via stacks join them to
-the M1 and M2 rails and to the SRAMs' M4 supply pins, and no power strap
-runs on M3 to M7.
+0.6 um wide and run north-south over the height of the core, one of each
+net every 3.24 um, alternating 1.62 um apart. The LEF abstract gives each
+strap's place. Via stacks join them to the M1 and M2 rails and to the
+SRAMs' M4 supply pins, and no power strap runs on M3 to M8.
 
 The top must feed every M9 strap of both nets from the ``Pad`` layer
 through V9, at points no more than 50 um apart along each strap. The
 block's LEF obstructs M9 over its whole area, so the top cannot reach the
-straps from its own M9. The block's grid was sized for 100 mW, which is
-160 mA on each rail at 0.63 V.
+straps from its own M9.
 
-The drops of the two levels add. With feeds 50 um apart the block's own
-drop is estimated at 4.3 mV, 0.7% of the supply (specification, section
-10.2). The limit is 2% a rail, or 12.6 mV, so the top's grid must bring
-the supply to every feed point within the remaining 8.3 mV.
+The drops of the two levels add. Sign-off feeds each strap over its
+whole length, and the block's own drop is then that of its stacks, rails
+and SRAM pins, at most 1.1% on ``VSS`` in a trial on the placed database
+(run ``ir-1``). The limit is 2% a rail, so the top's grid must bring the
+supply to every feed point within the remaining 0.9%, or 5.7 mV at
+0.63 V.
 
 5.2 SRAM power
 --------------
 
-The power counted for the eight SRAMs in the block's static IR drop is
-given below. It is part of the 100 mW.
+The power that the specification counts for the eight SRAMs is given
+below. Sign-off adds it to the internal power of the SRAM views, which
+charge every clock edge, and so counts 4.3 to 6.3 mW for each SRAM, 38.5
+mW of the block's 50.6 mW in the workload (run ``signoff-3``).
 
 =====================  =========  ==================================  ============
 Macro                  Instances  Use                                 Power

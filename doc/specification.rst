@@ -693,35 +693,51 @@ to every register and SRAM clock pin by the project's own script. The
 
 The standard-cell rails are on M1 and M2. The straps are on M9, reached
 by via stacks to the rails and to the SRAMs' M4 power pins, with no power
-straps on M3 to M8. M8 carries the stacks' landings only. Static IR drop must stay within 2% per rail,
-counting 1.5 mW for each 256x128 and 64x256 macro and 0.8 mW for each
+straps on M3 to M8. M8 carries the stacks' landings only. Static IR drop
+must stay within 2% per rail, counting 1.5 mW for each 256x128 and 64x256 macro and 0.8 mW for each
 64x64, 10.6 mW in all. The cell library is LVT and RVT, with SLVT only on
 paths that need it, at most 35% of cells.
 
 The grid is sized for 100 mW: the 10.6 mW of the SRAMs, 83 mW that the
 placed cells draw at the timer's default switching activity, which
-overstates a real workload, and a margin for the clock tree, which is not
-yet built. At 0.63 V this is 160 mA, or 5.5 uA for each 1,000 um2 of the
-core. The M9 straps are 1.2 um wide, with
-a VDD and a VSS strap every 6.48 um. That pitch is also the largest that
-puts a whole strap of each net over every 8.36 um register file, so that
-each SRAM reaches the straps through its own via stacks. The block's supply pins are its M9 straps, and the drop is
-taken with the parent feeding each strap at points 50 um apart. The parts
-of the drop on one rail are given in the next table, with the resistances
-of the kit (0.4 ohm a square on M9).
+overstates a real workload, and a margin for the clock tree. At 0.63 V
+this is 160 mA, or 5.5 uA for each 1,000 um2 of the core. The M9 straps
+are 0.6 um wide, with a VDD and a VSS strap every 3.24 um. The block's
+supply pins are its M9 straps, and the drop is taken with the parent
+feeding each strap at points 50 um apart. The parts of the drop on one
+rail are given in the next table, with the resistances of the kit (0.4
+ohm a square on M9).
 
 ==========================  ===============================================  =======
 Part                        Model                                            Drop
 ==========================  ===============================================  =======
-M1 and M2 rails             one row (0.27 um) of current on 28 ohm/um, fed   0.2 mV
-                            from stacks 6.48 um apart
-Via stacks, M2 to M9        9.6 uA through two cut columns of 81 ohm         0.4 mV
-M9 straps                   current of a 6.48 um strip, fed every 50 um      3.7 mV
-Total                                                                        4.3 mV
+M1 and M2 rails             one row (0.27 um) of current on 28 ohm/um, fed   0.1 mV
+                            from stacks 3.24 um apart
+Via stacks, M2 to M9        4.8 uA through two cut columns of 81 ohm         0.2 mV
+M9 straps                   current of a 3.24 um strip, fed every 50 um      3.7 mV
+Total                                                                        4.0 mV
 ==========================  ===============================================  =======
 
-The total is 0.7% of the supply, which leaves the rest of the 2% for
+The total is 0.6% of the supply, which leaves the rest of the 2% for
 activity above the estimate and for a sparser feed from the parent.
+
+The SRAMs set the local drop. The sign-off power adds the figures above to
+the internal power of the SRAM views, which charge every clock edge, so
+each SRAM draws 4.3 to 6.3 mW in the workload. A register file is 8.36 um
+wide and brings each supply out on 18 M4 pins 0.096 um wide, which the
+stacks join where an M9 strap of the same net crosses them. The straps
+are spaced so that at least two of each net cross every register file,
+and its stacks are four cuts wide. The drops at the register files are
+given below.
+
+================================  ===============  ===============  ==========
+Grid                              ``VDD``          ``VSS``          Run
+================================  ===============  ===============  ==========
+1.2 um straps every 6.48 um,      2.90%            2.74%            signoff-3
+two-cut stacks
+0.6 um straps every 3.24 um,      0.77%            1.07%            ir-1
+four-cut stacks
+================================  ===============  ===============  ==========
 
 M8 holds no straps. M8 runs parallel to the rails, so a strap of one net
 would lie across the rail stacks of the other net every 0.54 um. pdngen

@@ -54,10 +54,12 @@ export ADDER_MAP_FILE         =
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# The outline follows the synthesized area until RTL freeze, when its
-# CORE_AREA and DIE_AREA are written here
+# Outline frozen at RTL freeze: outline.tcl derived it from the synthesized
+# area at 52% and 1.6 to 1, and keeps a given CORE_AREA
 export WUC_UTILIZATION      = 52
 export WUC_ASPECT           = 1.6
+export CORE_AREA            = 1.080 1.080 215.028 135.000
+export DIE_AREA             = 0 0 216.108 136.080
 
 export PRE_FLOORPLAN_TCL    = $(WUC_FLOW)/outline.tcl
 export FOOTPRINT_TCL        = $(WUC_FLOW)/pins.tcl

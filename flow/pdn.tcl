@@ -21,8 +21,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 # Core grid: rails and M9 straps
 # ---------------------------------------------------------------------------
-set strap_width   1.200
-set strap_pitch   6.480
+set strap_width   0.600
+set strap_pitch   3.240
 set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
@@ -37,9 +37,15 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
 
 # ---------------------------------------------------------------------------
-# SRAM grid
+# SRAM grids
 # ---------------------------------------------------------------------------
+# The register files draw up to 6.3 mW over 8.36 um, so their stacks are
+# four cuts wide (0.37 um of M7). Stacks as wide as a strap put 1.17 um of
+# M7 across its vertical direction, over the 0.64 um limit (M7.W.2), and
+# four cuts on the other SRAMs cost 218 stacks that pdngen removed
+# (PDN-0195).
+define_pdn_grid -name regfile -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid regfile -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 4
+
 define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
-# Stacks as wide as the strap put 1.17 um of M7 across its vertical
-# direction, over the 0.64 um limit (M7.W.2)
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 2
