@@ -38,7 +38,7 @@ column gives the latest outcome with the run that produced it.
      - high
      - Decode in the setup phase, and load ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` into ``pclk`` flip-flops.
      - Func timing at SS: no path from an APB input to an APB output, and APB setup slack. Bench run ``apb``: back-to-back zero-wait reads of every register.
-     - Passes: no APB input-to-output path in the flow's timing, pclk setup +1,571 ps at placement (place-6); ``apb`` passes.
+     - Passes: no APB input-to-output path, pclk setup +1,575 ps at SS on the routed layout and every APB port budget met at sign-off (signoff-3); ``apb`` passes.
    * - R3
      - The frame-start work of 432 operations misses 216 cycles at two lanes.
      - medium
@@ -50,13 +50,13 @@ column gives the latest outcome with the run that produced it.
      - medium
      - The shift mode holds only ``test_mode``. ``scan_en`` has input delays on both 100 MHz clocks, and the flow's SDC leaves both test inputs free.
      - ``signoff run --early`` in CI (constrained check), and shift-mode hold at FF in the full sign-off run.
-     - Early run passes the constrained check (CI). Shift-mode hold at FF waits for the routed run.
+     - Passes: the early run's constrained check (CI), and shift-mode hold +3.9 ps at FF and setup +5,264 ps at SS on the routed layout (signoff-3).
    * - R5
      - A map commit posted while the core is in reset returns OKAY without being performed.
      - medium
      - Core-bound writes are not posted. ``apb_pready`` waits for the core's acknowledge, and the core-reset flag ends the access with ``apb_pslverr`` and withdraws the request.
      - Bench runs ``reset_core`` and ``resets_both``: ``rst_n`` in each ``pclk`` cycle of a handshake.
-     - Passes: ``reset_core`` and ``resets_both`` (78 reset trials across handshakes).
+     - Passes: ``reset_core`` and ``resets_both`` (two passes of 78 reset trials across handshakes).
    * - R6
      - A 14-bit interpolation step rounds 0.5 to 1, so column 127 reads 127 LSB for a difference of 64.
      - medium
@@ -68,7 +68,7 @@ column gives the latest outcome with the run that produced it.
      - medium
      - The channels hold the map read registers, the selects and the hold buffers. The multipliers sit in the pixel band under the maps.
      - Placed density in each channel and global-route overflow at the channel mouths after the first placement. The keep-outs are held by the CI floorplan check.
-     - Passes: placed density 20% and 21% in the two map channels, no global-route overflow (place-4).
+     - Passes: placed density 20% and 21% in the two map channels, no global-route overflow (place-4), and none in the routed flow (route-3, M2 at 27.0% of its capacity).
    * - S1
      - ``presetn`` rises just before a ``pclk`` edge. The master's setup phase falls in the synchronizer's delay, the slave never decodes it, and the bus hangs.
      - high

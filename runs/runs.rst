@@ -38,6 +38,10 @@ route-1      ``9b9c421``         GDS            +27.9    0          +2.8  0     
 signoff-1    ``9b9c421``         sign-off       +27.9    0          +2.8  0         5,285  6,446      54.5%
 route-2      ``4904f94``         GDS            +19.5    0          +2.3  0         0      6,446      54.5%
 signoff-2    ``4904f94``         sign-off       +19.5    0          +2.3  0         0      6,446      54.5%
+route-3      ``96a7176``         GDS            +20.9    0          +3.9  0         0      6,443      54.4%
+signoff-3    ``96a7176``         sign-off       +20.9    0          +3.9  0         0      6,443      54.4%
+ir-1         ``96a7176``, grid   placement      \-       \-         \-    0         \-     \-         \-
+             of ``db98ab6``
 ===========  ==================  =============  =======  =========  ====  ========  =====  =========  ======
 
 2 Notes
@@ -59,3 +63,7 @@ deck beyond a stock block, all in the power grid's via arrays; the
 router's own count is zero. Their slack comes from the sign-off run with
 extracted parasitics, whose clock trunk nets were not extracted
 (``signoff-1``).
+
+The hold of ``route-3`` and ``signoff-3`` is that of sign-off at FF. The
+overflow of ``ir-1`` is that of a global route of the clock tree database
+of ``route-3`` with the new grid, in a scratch session.

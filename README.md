@@ -19,55 +19,60 @@ the matrix, limiter and dither in the south.
 ## Targets and results
 
 The table gives each target with the latest measured figure and the run
-that produced it. The figures come from the runs named in `runs/`; `route-2` and `signoff-2`
-ran the flow of commit `4904f94`.
+that produced it. The figures come from the runs named in `runs/`;
+`route-3` and `signoff-3` are one `make signoff` of commit `96a7176` from
+a clean clone.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 1.0 GHz at SS with 5% OCV | +19.5 ps (func SS), +5,268 ps (shift SS) | signoff-2 |
-| Hold | SS and FF | +2.3 ps (FF), +26.7 ps (SS) | signoff-2 |
-| Cells | about 49,000 | 45,763 placed (44,259 synthesized at three lanes) | signoff-2 |
+| Clock, setup | 1.0 GHz at SS with 5% OCV | +20.9 ps (func SS), +5,264 ps (shift SS) | signoff-3 |
+| Hold | SS and FF | +3.9 ps (FF), +30.1 ps (SS) | signoff-3 |
+| Cells | about 49,000 | 45,712 placed (44,259 synthesized at three lanes) | signoff-3 |
 | Pixel latency | 14 cycles | 11 cycles | bench `workload` |
 | Line throughput | 1920 cycles a line | 1920 | bench `workload` |
 | Frame-start blend | 216 cycles | 104 | bench `workload` |
-| Starting utilization | 52% | 52.0% (54.5% routed) | place-6, signoff-2 |
-| Outline | about 1.6:1, long side east-west | core 213.948 x 133.920 um, 1.60:1 | place-6 |
-| Insertion, skew | 350 ps, 80 ps | 310 ps, 34 ps at SS (own check, trunk extracted) | route-2 |
-| SLVT share | at most 35% | 6.1% at placement; not run on the routed database | `check_slvt` |
-| IR drop | 2% per rail | not measured: the final netlist fails the workload (maps on the gated clock) | signoff-2 |
-| DRC, LVS | clean | clean: no DRC class beyond a stock block, LVS passes | signoff-2 |
-| Coverage | 90% of lines and branches | 99.6% and 99.0% | CI at `f00863d` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (one survivor, unreachable) | CI at `f00863d` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: not signed off | signoff-2 |
+| Starting utilization | 52% | 52.0% (54.4% routed) | route-3 |
+| Outline | about 1.6:1, long side east-west | core 213.948 x 133.920 um, 1.60:1, frozen | route-3 |
+| Insertion, skew | 350 ps, 80 ps | clk 315 ps, 38 ps; pclk 108 ps, 41 ps at SS | route-3 (own check) |
+| SLVT share | at most 35% | 7.0% of logic cells | route-3 (own check) |
+| Slots of the column registers | kept on the routed database | 1,086 of 1,086 | route-3 (own check) |
+| IR drop | 2% per rail | 2.90% VDD, 2.74% VSS at the register files; 0.77% and 1.07% with the new grid in a trial | signoff-3, ir-1 |
+| DRC, LVS | clean | no DRC class beyond a stock block, LVS passes | signoff-3 |
+| Scan | 8 chains shift | 8 of 8 in the routed netlist | route-3 (own check) |
+| Coverage | 90% of lines and branches | 99.6% and 99.0% | signoff-3 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (one survivor, unreachable) | signoff-3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: not signed off | signoff-3 |
 
 ## Status
 
-The block is not signed off. The second whole sign-off run (`signoff-2`,
-flow of commit `4904f94`) passed timing in both modes at every corner,
-DRC, LVS, routing, parasitics, electrical, structure, crossings, the bench,
-coverage and mutants. It failed because the clock pins of the four maps
-hung on the lane clock gate's tree: equivalence and the RTL check found
-them, every gate-level case failed, and power and IR drop, which run the
-workload on the final netlist, could not run. Commit `8244ff2` hangs SRAM
-clock pins only under the register taps. The run with that fix is the
-next record. Each open item stands in `signoff/pending` with its figure.
+The block is not signed off. The third whole sign-off run (`signoff-3`)
+passed every check but two: static IR drop, 2.90% on `VDD` and 2.74% on
+`VSS` at the register files `rows_even` and `rows_odd`, against 2%, and
+the record, since no passing run is in `runs/signoff.csv` yet. The own
+scripts, the scan shift simulation, the four-state check and the hand-off
+views all passed on that routed database.
+
+Commit `db98ab6` halves the pitch of the M9 straps and widens the
+register files' stacks. A trial analysis on the placed database gives
+0.77% and 1.07% (`ir-1`). These figures are estimates until the next whole
+run, which has not finished at this commit.
 
 Closed: the specification, interface description and review table
 (`doc/`), the bit-exact reference model and its vectors, the full RTL at
 `LANES = 3`, the self-checking bench (12 runs, every output pixel
-checked), coverage and mutants, the constraints by mode, the flow through
-the designed floorplan, pins, power grid, bit-sliced columns, scan chains,
-the designed clock trunk, routing and the GDS with no DRC class beyond a
-stock block.
+checked, one of them a whole 1920-line frame), coverage and mutants, the
+constraints by mode, the flow through the designed floorplan, pins,
+power grid, bit-sliced columns, scan chains, the designed clock trunk,
+routing and the GDS, equivalence, gate-level simulation and timing in
+both modes at every corner.
 
 Open:
 
-- equivalence, gate-level simulation, power and IR drop on a layout with
-  the maps on the register clock;
+- static IR drop on a routed layout with the new grid;
 - no sign-off run recorded in `runs/signoff.csv`;
-- the own scripts (SLVT share, slots, scan shift) and the hand-off views
-  have not yet run on a routed database that sign-off accepts;
-- the cell count: three lanes synthesize to 44,259 cells, below the
+- the bench run over a whole frame (`frame_end`) has not yet run at gate
+  level;
+- the cell count: three lanes synthesize to 44,259 cells, 10% below the
   planned 49,000 (four lanes would give about 49,100; see `synth-1`).
 
 ## Tools
