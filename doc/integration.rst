@@ -103,7 +103,9 @@ Clock      func period   shift period  Setup uncert.   Hold uncert.   Pin
 
 The insertion delay from each clock pin to the block's registers and SRAM
 clock pins is held to at most 350 ps, with at most 80 ps of skew, at every
-corner. The timing views carry it as the clock pins' minimum and maximum
+corner. In ``route-4`` it is 315.9 ps for ``clk`` with 40.8 ps of skew, and
+106.6 ps for ``pclk`` with 40.1 ps, at SS. The timing views carry it as
+the clock pins' minimum and maximum
 clock-tree arcs, so the top's tree builder can balance the block against
 its own registers. The top must time the views with propagated clocks,
 because with ideal clocks OpenSTA takes the block's insertion delay out of
@@ -171,8 +173,8 @@ from an input to an output.
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps. They are
 0.6 um wide and run north-south over the height of the core, one of each
-net every 3.24 um, alternating 1.62 um apart. The LEF abstract gives each
-strap's place. Via stacks join them to the M1 and M2 rails and to the
+net every 3.24 um, alternating 1.62 um apart (65 ``VDD`` and 66 ``VSS``
+straps in ``route-4``). The LEF abstract gives each strap's place. Via stacks join them to the M1 and M2 rails and to the
 SRAMs' M4 supply pins, and no power strap runs on M3 to M8.
 
 The top must feed every M9 strap of both nets from the ``Pad`` layer
@@ -182,8 +184,7 @@ straps from its own M9.
 
 The drops of the two levels add. Sign-off feeds each strap over its
 whole length, and the block's own drop is then that of its stacks, rails
-and SRAM pins, at most 1.1% on ``VSS`` in a trial on the placed database
-(run ``ir-1``). The limit is 2% a rail, so the top's grid must bring the
+and SRAM pins, 0.77% on ``VDD`` and 1.07% on ``VSS`` (run ``signoff-4``). The limit is 2% a rail, so the top's grid must bring the
 supply to every feed point within the remaining 0.9%, or 5.7 mV at
 0.63 V.
 
@@ -313,11 +314,10 @@ must be held at 0.
 9 Known limits
 ==============
 
-The design is not yet signed off. The flow has reached placement, and the
-views have so far been written and read back only as a trial from the
-placed database, with ideal clocks and estimated parasitics and without a
-GDS or SPEF. No figure of the final views exists yet, and the insertion
-delay and skew of section 3.1 have not been measured. The limits of the
+The views are written from the final database of ``route-4``, whose
+sign-off is recorded as ``signoff-5``, and each view is read back by
+``make handoff``. The SPEF views hold the flow's own extraction, one rules
+file for both corners. The limits of the
 views themselves are listed below.
 
 - The SRAMs have a typical Liberty only. The block's sign-off derates them

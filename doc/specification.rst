@@ -625,8 +625,9 @@ Wrapper                Ports
 
 The outline follows from 52% starting utilization. The macros cover
 9,047 um2 and the cells are estimated at 7,000 um2, so the core is about
-30,900 um2, or 222 um by 139 um at 1.6:1. The first synthesis recomputes
-the cell area, and the outline is set from it (``runs/``).
+30,900 um2, or 222 um by 139 um at 1.6:1. Synthesis gave 5,852 um2 of
+cells, and the core was set from it at 213.948 um by 133.920 um (1.598:1,
+52.0%). This outline was frozen at RTL freeze.
 
 9.2 Macro row
 -------------
@@ -735,7 +736,7 @@ Grid                              ``VDD``          ``VSS``          Run
 ================================  ===============  ===============  ==========
 1.2 um straps every 6.48 um,      2.90%            2.74%            signoff-3
 two-cut stacks
-0.6 um straps every 3.24 um,      0.77%            1.07%            ir-1
+0.6 um straps every 3.24 um,      0.77%            1.07%            signoff-5
 four-cut stacks
 ================================  ===============  ===============  ==========
 

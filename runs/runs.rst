@@ -42,6 +42,11 @@ route-3      ``96a7176``         GDS            +20.9    0          +3.9  0     
 signoff-3    ``96a7176``         sign-off       +20.9    0          +3.9  0         0      6,443      54.4%
 ir-1         ``96a7176``, grid   placement      \-       \-         \-    0         \-     \-         \-
              of ``db98ab6``
+route-4      ``db98ab6``         GDS            +23.9    0          +4.3  0         0      6,443      54.4%
+signoff-4    ``db98ab6``         sign-off       +23.9    0          +4.3  0         0      6,443      54.4%
+signoff-5    ``db98ab6``         sign-off       +23.9    0          +4.3  0         0      6,443      54.4%
+eco-1        ``4904f94``, ECO    ECO routing    \-       \-         \-    \-        86     \-         \-
+             trial
 ===========  ==================  =============  =======  =========  ====  ========  =====  =========  ======
 
 2 Notes
@@ -64,6 +69,11 @@ router's own count is zero. Their slack comes from the sign-off run with
 extracted parasitics, whose clock trunk nets were not extracted
 (``signoff-1``).
 
-The hold of ``route-3`` and ``signoff-3`` is that of sign-off at FF. The
+The hold of ``route-3`` to ``signoff-5`` is that of sign-off at FF. The
+DRC count of ``eco-1`` is that of the router. The
 overflow of ``ir-1`` is that of a global route of the clock tree database
 of ``route-3`` with the new grid, in a scratch session.
+
+``runs/signoff.csv`` holds the main figures of ``signoff-5``. It is
+written by the sign-off command (``signoff run signoff/wuc.toml
+--record``) and committed unchanged.

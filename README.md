@@ -9,53 +9,50 @@ limiter, and dithered to 10 bits by Floyd-Steinberg error diffusion. The
 block `wuc` is hardened on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as one flat
 macro of about 50,000 standard cells and eight SRAMs.
 
-![Routed wuc](runs/route-2.png)
+![Routed wuc](runs/route-4.png)
 
-The picture is the routed block of run `route-2`: the SRAM row along the
+The picture is the routed block of run `route-4`: the SRAM row along the
 north edge with the map channels between the pairs, the pixel path in the
 southern band from west to east, and the bit-sliced register columns of
 the matrix, limiter and dither in the south.
 
 ## Targets and results
 
-The table gives each target with the latest measured figure and the run
-that produced it. The figures come from the runs named in `runs/`;
-`route-3` and `signoff-3` are one `make signoff` of commit `96a7176` from
-a clean clone.
+The table gives each target with the measured figure and the run that
+produced it. `route-4`, `signoff-4` and `signoff-5` are one `make signoff`
+of commit `db98ab6` from a clean clone, followed by the recording run of
+the sign-off command on the same database. Later commits change no input
+of the flow.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 1.0 GHz at SS with 5% OCV | +20.9 ps (func SS), +5,264 ps (shift SS) | signoff-3 |
-| Hold | SS and FF | +3.9 ps (FF), +30.1 ps (SS) | signoff-3 |
-| Cells | about 49,000 | 45,712 placed (44,259 synthesized at three lanes) | signoff-3 |
+| Clock, setup | 1.0 GHz at SS with 5% OCV | +23.9 ps (func SS), +5,253 ps (shift SS) | signoff-5 |
+| Hold | SS and FF | +4.3 ps (FF), +29.7 ps (SS) | signoff-5 |
+| Cells | about 49,000 | 45,710 placed (44,259 synthesized at three lanes) | signoff-5 |
 | Pixel latency | 14 cycles | 11 cycles | bench `workload` |
 | Line throughput | 1920 cycles a line | 1920 | bench `workload` |
 | Frame-start blend | 216 cycles | 104 | bench `workload` |
-| Starting utilization | 52% | 52.0% (54.4% routed) | route-3 |
-| Outline | about 1.6:1, long side east-west | core 213.948 x 133.920 um, 1.60:1, frozen | route-3 |
-| Insertion, skew | 350 ps, 80 ps | clk 315 ps, 38 ps; pclk 108 ps, 41 ps at SS | route-3 (own check) |
-| SLVT share | at most 35% | 7.0% of logic cells | route-3 (own check) |
-| Slots of the column registers | kept on the routed database | 1,086 of 1,086 | route-3 (own check) |
-| IR drop | 2% per rail | 2.90% VDD, 2.74% VSS at the register files; 0.77% and 1.07% with the new grid in a trial | signoff-3, ir-1 |
-| DRC, LVS | clean | no DRC class beyond a stock block, LVS passes | signoff-3 |
-| Scan | 8 chains shift | 8 of 8 in the routed netlist | route-3 (own check) |
-| Coverage | 90% of lines and branches | 99.6% and 99.0% | signoff-3 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (one survivor, unreachable) | signoff-3 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: not signed off | signoff-3 |
+| Starting utilization | 52% | 52.0% (54.4% routed) | route-4 |
+| Outline | about 1.6:1, long side east-west | core 213.948 x 133.920 um, 1.60:1, frozen | route-4 |
+| Insertion, skew | 350 ps, 80 ps | clk 316 ps, 41 ps; pclk 107 ps, 40 ps at SS | route-4 (own check) |
+| SLVT share | at most 35% | 7.0% of logic cells | route-4 (own check) |
+| Slots of the column registers | kept on the routed database | 1,086 of 1,086 | route-4 (own check) |
+| Signal and power layers | M1 to M7, M8 and M9 | signals M2 to M7, straps on M9 | signoff-5 |
+| IR drop | 2% per rail | 0.77% VDD, 1.07% VSS | signoff-5 |
+| DRC, LVS | clean | no DRC class beyond a stock block, LVS passes | signoff-5 |
+| Scan | 8 chains shift | 8 of 8 in the routed netlist | route-4 (own check) |
+| Coverage | 90% of lines and branches | 99.6% and 99.0% | signoff-5 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (one survivor, unreachable) | signoff-5 |
+| Hand-off views | GDS, LEF, SS and FF Liberty, pin order | written and read back | route-4 (`make handoff`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-5 |
 
 ## Status
 
-The block is not signed off. The third whole sign-off run (`signoff-3`)
-passed every check but two: static IR drop, 2.90% on `VDD` and 2.74% on
-`VSS` at the register files `rows_even` and `rows_odd`, against 2%, and
-the record, since no passing run is in `runs/signoff.csv` yet. The own
-scripts, the scan shift simulation, the four-state check and the hand-off
-views all passed on that routed database.
-
-Commit `db98ab6` halves the pitch of the M9 straps and widens the
-register files' stacks. A trial analysis on the placed database gives
-0.77% and 1.07% (`ir-1`). These figures are estimates until the next whole
-run, which has not finished at this commit.
+The block is signed off: `signoff-5` gave SIGNOFF PASS on the database
+and GDS of `route-4`, and the own scripts, the scan shift simulation, the
+four-state check and the hand-off views passed on the same database in
+the same `make signoff`. The pending list is empty. The figures of the
+run are recorded in `runs/signoff.csv`.
 
 Closed: the specification, interface description and review table
 (`doc/`), the bit-exact reference model and its vectors, the full RTL at
@@ -63,17 +60,21 @@ Closed: the specification, interface description and review table
 checked, one of them a whole 1920-line frame), coverage and mutants, the
 constraints by mode, the flow through the designed floorplan, pins,
 power grid, bit-sliced columns, scan chains, the designed clock trunk,
-routing and the GDS, equivalence, gate-level simulation and timing in
-both modes at every corner.
+routing and the GDS, and the sign-off of every target.
 
-Open:
+Open and known limits:
 
-- static IR drop on a routed layout with the new grid;
-- no sign-off run recorded in `runs/signoff.csv`;
-- the bench run over a whole frame (`frame_end`) has not yet run at gate
-  level;
+- the SRAM views are typical only and have no layout, so timing through
+  them, their power and the drop at them are estimates, and DRC and LVS
+  take them as black boxes;
+- hold at FF has 4.3 ps of margin on the map write data; flat timing at
+  the top can read a few ps less than the block alone;
+- no timing ECO is part of the flow, since sign-off finds no violation; a
+  trial on `route-2` left 86 router violations (`eco-1`);
 - the cell count: three lanes synthesize to 44,259 cells, 10% below the
-  planned 49,000 (four lanes would give about 49,100; see `synth-1`).
+  planned 49,000 (four lanes would give about 49,100; see `synth-1`);
+- the hand-off Liberty views carry no on-chip variation derate
+  (integration notes, section 9).
 
 ## Tools
 
