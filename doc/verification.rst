@@ -376,12 +376,11 @@ that reads map row 4 in place of row 3 passed every other run and failed
 ``frame_end`` by CRC from output line 258 on. The flat lines are checked
 by CRC only, so a failure there names the line and not the pixel.
 
-Scan test mode is not run by the testbench. The gate-level runs of the
-same list belong to the full sign-off run and are not reported here.
-``frame_end`` was not run at gate level. At the gate-level speed of the
-last full sign-off run, about 20 us of simulated time a second, it would
-take about three minutes for each of the four starts on each netlist.
-This is an estimate.
+Scan test mode is not run by the testbench. Every run of the list,
+``frame_end`` included, passed at gate level on the synthesized and the
+final netlist from three random starts and from all ones in the sign-off
+runs ``signoff-4`` and ``signoff-5``. ``frame_end`` takes about two and a
+half minutes for each start there.
 
 8 Own checks
 ============
