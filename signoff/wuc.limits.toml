@@ -75,3 +75,11 @@ max    = 14
 [[goal]]
 figure = "bench_blend_ready_cycles"
 max    = 216
+
+# Outline frozen at RTL freeze: die 216.108 x 136.080 um (core 213.948 x
+# 133.920 um), which 52% starting utilization at 1.6:1 gives for the frozen
+# RTL at three lanes.
+[[goal]]
+figure = "die_area_um2"
+min    = 29400
+max    = 29410
