@@ -18,8 +18,8 @@ back under full scale by the headroom limiter, and dithered from 12 to 10
 bits by Floyd-Steinberg error diffusion.
 
 The block is one flat macro named ``wuc`` on ASAP7, closed at 1.0 GHz at
-the SS corner (0.63 V, 100 C). It holds about 49,000 standard cells and
-eight SRAM macros. The ports, registers and every outcome that can be seen
+the SS corner (0.63 V, 100 C). It holds about 45,700 standard cells and
+eight SRAM macros (section 8.5). The ports, registers and every outcome that can be seen
 from outside are given in the interface description.
 This document gives the function, the arithmetic, the pipeline, the
 floorplan, the clocking and the budgets.
@@ -616,6 +616,19 @@ Wrapper                Ports
 ``wuc_icg``            ``clk``, ``en``, ``scan_en``, ``gclk``
 ``wuc_sync``           ``clk``, ``d[WIDTH-1:0]``, ``q[WIDTH-1:0]``
 =====================  ==============================================================
+
+8.5 Size
+--------
+
+The plan put the block at about 49,000 standard cells. Three lanes
+synthesize to 44,259 cells, and the routed block of ``route-4`` holds
+45,710, about 7% under that estimate. The first synthesis (``synth-1``) was
+made at two lanes, and the carry-save pixel path that followed it removed
+about 4,000 cells. A fourth lane would add about 4,800 cells and no
+throughput, because the frame-start blend takes ``32 ceil(9 / LANES) + 8``
+cycles, which is 104 at three lanes and at four (section 5.3). ``LANES``
+therefore stays at 3, and the block's planned size is the measured one.
+The spare cells of the integration notes come on top of it.
 
 9 Floorplan
 ===========
