@@ -25,6 +25,16 @@ set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late  1.10 $sram_cells
 
 # ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+# The leaves are built for 20 to 25 ps at SS, and the slowest clock pin of
+# the built tree reads 60 ps. Beyond 70 ps the flip-flops' hold requirement
+# grows well past the hold uncertainty, so a slower edge marks a leaf that
+# no longer follows the cluster rule.
+set_max_transition -clock_path 70 [get_clocks {clk pclk}]
+
+# ---------------------------------------------------------------------------
 # clk: pixel input and output streams
 # ---------------------------------------------------------------------------
 

@@ -706,8 +706,8 @@ to every register and SRAM clock pin by the project's own script. The
 ---------------
 
 The standard-cell rails are on M1 and M2. The straps are on M9, reached
-by via stacks to the rails and to the SRAMs' M4 power pins, with no power
-straps on M3 to M8. M8 carries the stacks' landings only. Static IR drop
+by via stacks to the rails and to the SRAMs' M4 power pins, and on M8 over
+the logic band south of the macro row. M3 to M7 hold no straps. Static IR drop
 must stay within 2% per rail, counting 1.5 mW for each 256x128 and 64x256 macro and 0.8 mW for each
 64x64, 10.6 mW in all. The cell library is LVT and RVT, with SLVT only on
 paths that need it, at most 35% of cells.
@@ -753,12 +753,19 @@ two-cut stacks
 four-cut stacks
 ================================  ===============  ===============  ==========
 
-M8 holds no straps. M8 runs parallel to the rails, so a strap of one net
-would lie across the rail stacks of the other net every 0.54 um. pdngen
-leaves shorts there when M8 has a grid of its own, and refuses the grid
-(PDN-0179) when M8 shares the rails' grid. A strap of the parent's
-M9 that is missing or fed poorly is therefore not bridged by the block's
-grid.
+The M8 straps are 0.12 um wide and lie on every rail of the logic band,
+each on a rail of its own net, so that a strap covers its rail's stack
+landings and stays 0.15 um clear of the other net's straps. They join the
+M9 straps through V8 cuts that fall on the stacks' own cuts. They stop 2
+um below the macro row: in the channels between the macros a strap would
+end inside an M9 strap, where the shifted cuts overlap the stack's
+(V8.W.1). Over the SRAMs and the channels, M8 holds the stacks' landings
+only. The straps leave the drop of the workload as it was, since the
+SRAMs set it, and lower the drop in the band with a sparse feed by a
+fifth (``ir-2``). Two earlier layouts of M8 straps failed. A grid of
+their own across the whole core left 1,362 shorts between a strap and the
+other net's landings, and straps in the rails' grid made pdngen remove
+the rail stacks that they crossed (PDN-0179).
 
 11 Test
 =======
@@ -802,6 +809,7 @@ APB                2.5 ns input and output delay         decode in the setup pha
 Latency            14 cycles                             11 cycles
 Frame-start blend  216 cycles at two lanes, 108 at four  104 cycles at three lanes
 Insertion, skew    350 ps, 80 ps                         trunk and tree, own script
+Clock slew         70 ps on both clocks                  20 to 25 ps at the leaves at SS, section 12.1
 SLVT               35% of cells                          own script
 IR drop            2% per rail                           M8 and M9 mesh
 Scan ports         40% of the clock period               4 ns at 100 MHz shift, chains 0 to 6 on ``clk``
@@ -811,3 +819,107 @@ Input driver       ``BUFx4_ASAP7_75t_R``                 every input, clocks inc
 Output load        4 fF                                  every output
 OCV derate         5% early and late                     10% on the SRAMs, typical view only
 =================  ====================================  ==================================================
+
+12.1 Clock slew
+---------------
+
+The SDC limits the slew on the clock paths of ``clk`` and ``pclk`` to
+70 ps (``set_max_transition -clock_path``) at every corner and in both
+modes. The leaves of the tree are BUFx8 SLVT buffers, each driving a
+cluster of at most 16 flip-flops within 25 um, which is 7.4 fF of SDFHx1
+clock pins and the cluster's wire. At SS such a leaf gives 20 to 25 ps at
+the clock pins.
+
+The kit characterizes its cells for input slews of 5 to 320 ps, and the
+SRAM views for clock slews of 9 to 227 ps, so the limit lies well inside
+every table. The flip-flop's sensitivity to a slow clock edge sets the
+upper end. The next table gives the SS figures of SDFHx1 (LVT) against
+its clock slew, for a data slew of 20 ps and a load of 2.88 fF, from the
+tables that apply in every state of the scan multiplexer.
+
+==========================  =========  =========  =========  =========
+Clock slew                  20 ps      40 ps      70 ps      80 ps
+==========================  =========  =========  =========  =========
+Clock to QN, rising         72.9 ps    77.5 ps    82.0 ps    83.5 ps
+Hold of D, falling data     3.4 ps     9.0 ps     11.9 ps    12.8 ps
+Hold of SI, falling data    6.0 ps     10.9 ps    17.2 ps    19.3 ps
+==========================  =========  =========  =========  =========
+
+The limit must lie above the worst clock pin of the built tree, 59.8 ps
+at SS, with room for the next build. Any higher limit lets the
+flip-flop's hold requirement grow further past the 8 ps of hold
+uncertainty. Over the leaves' 20 ps it grows by 8.5 ps on D and 11 ps on
+SI at 70 ps, and by 9 and 13 ps at 80 ps. 70 ps is therefore the lowest
+limit in steps of 10 ps that the built tree meets with room, and a clock
+pin slower than that marks a leaf that no longer follows the cluster
+rule.
+
+The limit was checked on route-4 with the parasitics of signoff-5. The
+worst clock pin is ``u_matrix.s4_sum_r_q[15]`` on leaf
+``clkbuf_leaf_8_clk_tap_3``, whose 17 flip-flops span 82 um of height
+instead of 25 um. Every other ``clk`` leaf stays under 42 ps, and the
+levels above the leaves under 51 ps. The worst slews are given below.
+
+=========  ==========  ==========  ==========
+Clock      SS          TT          FF
+=========  ==========  ==========  ==========
+``clk``    59.8 ps     51.3 ps     47.7 ps
+``pclk``   43.5 ps     40.3 ps     40.3 ps
+=========  ==========  ==========  ==========
+
+The limit leaves 10 ps at SS. OpenSTA reads the limit but does not apply
+it in its slew report (a trial limit of 55 ps gave no violation on
+route-4), so sign-off's electrical check does not judge it. The
+project's clock check (``make check-clock``) therefore reads the slew at
+every pin of both trees, from the port through buffers and clock gates to
+the flip-flop and SRAM clock pins, in both modes at SS, FF and TT, and
+fails where one is over the limit or where the SDC sets none.
+
+12.2 Timing exceptions
+----------------------
+
+Both modes share six path exceptions, and case analysis sets each mode
+(section 3.3). The exceptions bound the reset ports and the crossings by
+one core period with ``set_max_delay -ignore_clock_latency`` and cut their
+hold checks, as the budget table states. The next table gives the
+endpoints that each exception covers in each mode. An endpoint counts
+when at least one of its paths matches. The counts were taken on route-4
+with the parasitics of signoff-5 at SS by the project's exception check
+(``make check-exceptions``).
+
+=============================  ========================  ========  ========
+Exception                      Paths                     func      shift
+=============================  ========================  ========  ========
+``set_max_delay``, one period  from ``rst_n``,           3         501
+                               ``presetn``
+``set_false_path -hold``       from ``rst_n``,           3         501
+                               ``presetn``
+``set_max_delay``, one period  ``pclk`` to ``clk``       121       5,231
+``set_false_path -hold``       ``pclk`` to ``clk``       121       5,231
+``set_max_delay``, one period  ``clk`` to ``pclk``       16        361
+``set_false_path -hold``       ``clk`` to ``pclk``       16        361
+``set_case_analysis``          ``test_mode``             0         0
+``set_case_analysis``          ``scan_en``               0         \-
+=============================  ========================  ========  ========
+
+In func the reset bounds reach only the first stages of the three
+reset synchronizers. In shift ``test_mode`` bypasses the synchronizers,
+so the reset ports reach the reset logic of 501 registers directly. The
+crossing bounds in shift also cover the copy of ``scan_en`` that is timed
+on the other clock: 5,110 scan-enable endpoints on ``clk`` are reached
+from its ``pclk`` input delay and 345 on ``pclk`` from its ``clk`` input
+delay. The remaining endpoints are the handshake, status and counter
+paths between the crossing unit and the APB slave (section 8.2). Case
+analysis removes no timed endpoint in either mode, because a test input
+that is held has no input delay, so its paths are not timed either way.
+Summed over both modes and both checks, the table gives 12,466 endpoints,
+4 fewer than sign-off's count of 12,470 in signoff-5. The difference was
+not traced.
+
+Every path that the exceptions cover crosses between the clocks or
+starts at ``rst_n`` or ``presetn``. No register-to-register path within
+one clock is under an exception. The check finds the same 11,208
+register endpoints on ``clk`` paths and 681 on ``pclk`` paths with and
+without the exceptions, for setup and for hold in both modes, and none of
+them is timed by a delay bound. They keep the single-cycle check at
+their clock's period (1 ns and 5 ns in func, 10 ns in shift).

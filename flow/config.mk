@@ -106,7 +106,11 @@ export CTS_CLUSTER_DIAMETER   = 25
 # The stock repair after the tree would run on port budgets from before it;
 # clock_repair.tcl reads the SDC again and repairs
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 10
+
+# Sign-off read 6 ps less hold at FF than the flow repaired to, and a top's
+# flat timing reads a block's hold 4 to 6 ps worse again. The ECO stage
+# repairs the rest on the extracted database.
+export HOLD_SLACK_MARGIN      = 16
 
 # ---------------------------------------------------------------------------
 # Routing

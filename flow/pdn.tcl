@@ -1,13 +1,13 @@
 # ===========================================================================
 # pdn.tcl
-# Rails on M1 and M2, straps on M9
+# Rails on M1 and M2, straps on M8 and M9
 # ===========================================================================
-# No straps on M3 to M8: via stacks join the M9 straps to the rails and to
-# the SRAMs' M4 supply pins. Widths and pitches follow the IR budget in the
-# specification (section 10.2). M8 straps cannot be added: every rail stack
-# of one net would cross the other net's M8 strap, which pdngen left as
-# 1,362 shorts when M8 had a grid of its own, and refused (PDN-0179) when it
-# shared the rails' grid.
+# Via stacks join the M9 straps to the rails and to the SRAMs' M4 supply
+# pins, with no straps on M3 to M7. Widths and pitches follow the IR budget
+# in the specification (section 10.2). The M8 straps lie on the rails of the
+# logic band south of the macro row, in a grid of their own that is built
+# after the core grid, because pdngen drops every M2 to M9 stack that crosses
+# an M8 strap of its own grid (PDN-0179 for the rails left unconnected).
 
 # ---------------------------------------------------------------------------
 # Supply nets
@@ -44,8 +44,43 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns
 # M7 across its vertical direction, over the 0.64 um limit (M7.W.2), and
 # four cuts on the other SRAMs cost 218 stacks that pdngen removed
 # (PDN-0195).
-define_pdn_grid -name regfile -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+set macro_halo 2.0
+
+define_pdn_grid -name regfile -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid regfile -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 4
 
-define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 2
+
+# ---------------------------------------------------------------------------
+# M8 straps over the logic band
+# ---------------------------------------------------------------------------
+# Each strap is centred on a rail of its own net and covers that rail's
+# stack landings, 0.15 um clear of the other net's straps. Its M8 to M9 cuts
+# fall exactly on the stacks' cuts. The straps stop below the macro halos:
+# in the channels between macros a strap would end inside an M9 strap, and
+# the shifted cuts of that via overlap the stack's (V8.W.1). The VSS rail on
+# the core's lower edge has no strap, since pdngen would clip it to half width.
+set m8_width   0.120
+set row_height 0.270
+set rail_pitch [expr {2 * $row_height}]
+
+set block       [ord::get_db_block]
+set dbu         [$block getDbUnitsPerMicron]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set band_top    [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set band_top [expr {min($band_top, [[$inst getBBox] yMin] / double($dbu) - $macro_halo)}]
+    }
+}
+set band_height [expr {$band_top - $core_bottom - $m8_width / 2}]
+set vdd_straps  [expr {int(($band_height - $row_height) / $rail_pitch) + 1}]
+set vss_straps  [expr {int(($band_height - $rail_pitch) / $rail_pitch) + 1}]
+
+define_pdn_grid -name m8_band -voltage_domains CORE
+
+add_pdn_stripe -grid m8_band -layer M8 -width $m8_width -pitch $rail_pitch -offset $row_height -number_of_straps $vdd_straps -nets VDD
+add_pdn_stripe -grid m8_band -layer M8 -width $m8_width -pitch $rail_pitch -offset $rail_pitch -number_of_straps $vss_straps -nets VSS
+
+add_pdn_connect -grid m8_band -layers {M8 M9} -cut_pitch {0.114 0.114} -max_columns 2

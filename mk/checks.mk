@@ -16,15 +16,17 @@ CHECK_SYNTH_DB     ?= $(CHECK_RESULTS)/1_synth.odb
 # (CHECK_MAX_SKEW_PS=40, for example), and a higher one fails it.
 CHECK_MAX_INSERTION_PS ?=
 CHECK_MAX_SKEW_PS      ?=
+CHECK_MAX_CLOCK_SLEW_PS ?=
 CHECK_CORNERS          ?= ss ff tt
 
-OWN_CHECKS := clock slvt slots outline
+OWN_CHECKS := clock slvt slots outline exceptions
 
 CHECK_ENV = FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) FLOW_RESULTS=$(CHECK_RESULTS) \
             CHECK_DB=$(CHECK_DB) CHECK_OUTPUT=$(CHECKS_DIR) \
             CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_SYNTH_DB=$(CHECK_SYNTH_DB) \
             CHECK_REFERENCE_DB=$(CHECK_FLOORPLAN_DB) CHECK_CORNERS="$(CHECK_CORNERS)" \
-            CHECK_MAX_INSERTION_PS=$(CHECK_MAX_INSERTION_PS) CHECK_MAX_SKEW_PS=$(CHECK_MAX_SKEW_PS)
+            CHECK_MAX_INSERTION_PS=$(CHECK_MAX_INSERTION_PS) CHECK_MAX_SKEW_PS=$(CHECK_MAX_SKEW_PS) \
+            CHECK_MAX_CLOCK_SLEW_PS=$(CHECK_MAX_CLOCK_SLEW_PS)
 
 # The full openroad log stays in the folder, and the result lines are
 # printed and kept beside it. A run passes only on its own PASS line.
@@ -58,6 +60,9 @@ check-slvt:
 
 check-slots:
 	@$(call run_check,check_slots)
+
+check-exceptions:
+	@$(call run_check,check_exceptions)
 
 check-outline:
 	@$(call run_check,check_outline)

@@ -47,6 +47,8 @@ signoff-4    ``db98ab6``         sign-off       +23.9    0          +4.3  0     
 signoff-5    ``db98ab6``         sign-off       +23.9    0          +4.3  0         0      6,443      54.4%
 eco-1        ``4904f94``, ECO    ECO routing    \-       \-         \-    \-        86     \-         \-
              trial
+ir-2         ``db98ab6``, M8     placement      \-       \-         \-    0         \-     \-         \-
+             grid trial
 ===========  ==================  =============  =======  =========  ====  ========  =====  =========  ======
 
 2 Notes
@@ -71,8 +73,9 @@ extracted parasitics, whose clock trunk nets were not extracted
 
 The hold of ``route-3`` to ``signoff-5`` is that of sign-off at FF. The
 DRC count of ``eco-1`` is that of the router. The
-overflow of ``ir-1`` is that of a global route of the clock tree database
-of ``route-3`` with the new grid, in a scratch session.
+overflow of ``ir-1`` and ``ir-2`` is that of a global route of the clock
+tree database of ``route-3`` and ``route-4`` with the new grid, in a
+scratch session.
 
 ``runs/signoff.csv`` holds the main figures of ``signoff-5``. It is
 written by the sign-off command (``signoff run signoff/wuc.toml

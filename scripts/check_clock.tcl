@@ -1,12 +1,13 @@
 # ===========================================================================
 # check_clock.tcl
-# Clock insertion delay and skew at every corner
+# Clock insertion delay, skew and slew at every corner
 # ===========================================================================
 # Run from the repository root in openroad. It starts one openroad session
 # for each corner and mode and judges their lines. CHECK_DB names the
 # database, by default the final one, and CHECK_SPEF its parasitics. The
-# limits can be lowered with CHECK_MAX_INSERTION_PS and CHECK_MAX_SKEW_PS.
-# A missing input fails the check.
+# limits can be lowered with CHECK_MAX_INSERTION_PS and CHECK_MAX_SKEW_PS,
+# and the SDC's clock-path slew limit with CHECK_MAX_CLOCK_SLEW_PS. A
+# missing input or a clock without a slew limit fails the check.
 
 set failures 0
 
@@ -45,6 +46,7 @@ set output      [setting CHECK_OUTPUT build/checks]
 set corners     [setting CHECK_CORNERS {ss ff tt}]
 set max_insertion_ps [setting CHECK_MAX_INSERTION_PS 350]
 set max_skew_ps      [setting CHECK_MAX_SKEW_PS 80]
+set trial_slew_ps    [setting CHECK_MAX_CLOCK_SLEW_PS {}]
 
 # ===========================================================================
 # Corner session
@@ -53,7 +55,6 @@ if {[info exists ::env(CHECK_CORNER)]} {
     set corner $::env(CHECK_CORNER)
     set mode   [setting CHECK_MODE func]
     set tag    "$mode $corner"
-    set slew_limits [setting CHECK_SLEW_LIMITS {}]
 
     # Libraries of the corner. The SRAMs have a typical view only.
     set library [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7 lib NLDM]
@@ -74,7 +75,22 @@ if {[info exists ::env(CHECK_CORNER)]} {
     }
 
     read_db $database
+
+    # The SDC's clock-path slew limits are taken as it sets them, by clock
+    set ::slew_limits {}
+    rename set_max_transition check_set_max_transition
+    proc set_max_transition {args} {
+        if {"-clock_path" in $args} {
+            lassign [lsearch -all -inline -not -glob $args -*] value objects
+            foreach clock $objects {
+                dict set ::slew_limits [expr {[catch {get_name $clock} name] ? $clock : $name}] $value
+            }
+        }
+        check_set_max_transition {*}$args
+    }
     read_sdc $constraints/$mode.sdc
+    rename set_max_transition {}
+    rename check_set_max_transition set_max_transition
 
     # The SPEF is read after the SDC, whose set_load would otherwise void it
     if {[file readable $spef]} {
@@ -214,27 +230,33 @@ if {[info exists ::env(CHECK_CORNER)]} {
                 [format "%.1f ps, from %.1f ps at %s, limit %s ps" $skew $earliest $earliest_pin $max_skew_ps]
         }
 
-        # Slew at every pin of the tree, where the SDC limits it
-        set limit ""
-        foreach {pattern value} $slew_limits {
-            if {[string match $pattern $name]} { set limit $value }
+        # Slew at every pin of the tree against the SDC's limit, or a tighter trial
+        if {![dict exists $::slew_limits $name]} {
+            result "$name slew, $tag" 0 "the SDC sets no clock-path slew limit on $name"
+            continue
         }
-        if {$limit ne ""} {
-            set over 0
-            set worst 0.0
-            set worst_pin ""
-            foreach pin [concat $tree_pins $sinks] {
-                set slew [expr {[get_property $pin slew_max] / $ps}]
-                if {$slew > $limit} { incr over }
-                if {$slew > $worst} {
-                    set worst $slew
-                    set worst_pin [get_full_name $pin]
-                }
+        set limit [expr {[dict get $::slew_limits $name] / $ps}]
+        if {$trial_slew_ps ne ""} {
+            if {$trial_slew_ps > $limit} {
+                result "$name slew limit, $tag" 0 "$trial_slew_ps ps would relax the SDC's [format %g $limit] ps"
+            } else {
+                set limit $trial_slew_ps
             }
-            result "$name slew, $tag" [expr {$over == 0}] \
-                [format "%d tree pins, %d over %s ps, worst %.1f ps at %s" \
-                     [expr {[llength $tree_pins] + [llength $sinks]}] $over $limit $worst $worst_pin]
         }
+        set over 0
+        set worst 0.0
+        set worst_pin ""
+        foreach pin [concat $tree_pins $sinks] {
+            set slew [expr {[get_property $pin slew_max] / $ps}]
+            if {$slew > $limit} { incr over }
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+        }
+        result "$name slew, $tag" [expr {$over == 0}] \
+            [format "%d tree pins, %d over %g ps, worst %.1f ps at %s" \
+                 [expr {[llength $tree_pins] + [llength $sinks]}] $over $limit $worst $worst_pin]
     }
 
     if {$mode eq "func"} {
@@ -264,43 +286,18 @@ result "limits" [expr {$max_insertion_ps <= 350 && $max_skew_ps <= 80}] \
 result "corners" [expr {"ss" in $corners && "ff" in $corners}] "$corners, of which ss and ff are required"
 note definition "arrival is the late arrival of the rising clock edge at a sink, propagated from the clock port, with the SDC's derates"
 note definition "sinks are every flip-flop and SRAM clock pin of the clock, insertion is the largest arrival, skew the largest minus the smallest"
-
-# Clock-path slew limits of the constraints, as {clock limit} pairs
-set slew_limits {}
-set unparsed 0
-foreach file [lsort [glob -nocomplain $constraints/*.sdc $constraints/*.tcl]] {
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    foreach line [split [string map {"\\\n" " "} $text] "\n"] {
-        if {![regexp {^\s*set_max_transition\s} $line] || ![string match *-clock_path* $line]} { continue }
-        if {![regexp {set_max_transition\s+(?:-\S+\s+)*([0-9.]+)} $line -> value]} {
-            incr unparsed
-            continue
-        }
-        set clocks {*}
-        if {[regexp {get_clocks\s+\{?([^\]\}]+)} $line -> names]} { set clocks $names }
-        foreach clock $clocks { lappend slew_limits $clock $value }
-        note "clock-path slew limit" "$value ps on $clocks in [file tail $file]"
-    }
-}
-if {$unparsed > 0} {
-    result "clock-path slew limit" 0 "$unparsed set_max_transition -clock_path lines not parsed"
-}
-if {[llength $slew_limits] == 0} {
-    note "clock-path slew limit" "the SDC sets no clock-path slew limit, so clock slew is not judged here"
+note definition "slew is the largest transition at any pin of the clock network, judged in every mode against the SDC's set_max_transition -clock_path"
+if {$trial_slew_ps ne ""} {
+    note "clock-path slew limit" "$trial_slew_ps ps for a trial, in place of the SDC's where it is tighter"
 }
 
 # One openroad session for each corner and mode
 file mkdir $output
-set modes func
-if {[llength $slew_limits] > 0} { lappend modes shift }
 foreach corner $corners {
-    foreach mode $modes {
+    foreach mode {func shift} {
         set log [file join $output check_clock_${mode}_$corner.log]
         set ::env(CHECK_CORNER) $corner
         set ::env(CHECK_MODE) $mode
-        set ::env(CHECK_SLEW_LIMITS) $slew_limits
         set status [catch {exec openroad -no_init -no_splash -exit [info script] > $log 2>@1}]
         set handle [open $log]
         set verdict ""

@@ -264,9 +264,9 @@ foreach net [$block getNets] {
 }
 result "no signal wire above $high" [expr {$above == 0}] "$above shapes"
 
-# Rails are followpins on M1 and M2; every other long shape is a strap, and
-# straps run on M9 alone. The short pads of the via stacks on M3 to M8 are
-# no straps. M8 straps would cross the other net's rail stacks.
+# Rails are followpins on M1 and M2, and every other long shape is a strap.
+# Straps run on M8 and M9 and on no other layer. The short pads of the via
+# stacks on M3 to M8 are no straps.
 set strap_layers {}
 set stray {}
 foreach net [$block getNets] {
@@ -280,12 +280,12 @@ foreach net [$block getNets] {
                 if {$layer ni {M1 M2}} { lappend stray "rail on $layer" }
             } elseif {$length > 2.0} {
                 dict incr strap_layers $layer
-                if {$layer ne "M9"} { lappend stray "strap on $layer" }
+                if {$layer ni {M8 M9}} { lappend stray "strap on $layer" }
             }
         }
     }
 }
-result "power straps" [expr {[llength $stray] == 0 && [dict exists $strap_layers M9]}] \
+result "power straps" [expr {[llength $stray] == 0 && [dict exists $strap_layers M8] && [dict exists $strap_layers M9]}] \
     "straps on [lsort [dict keys $strap_layers]], [llength $stray] elsewhere [join [lrange [lsort -unique $stray] 0 3] {, }]"
 
 # ---------------------------------------------------------------------------
