@@ -76,8 +76,24 @@ set block [ord::get_db_block]
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_text [string trim [sta::redirect_string_end]]
+
+# Spare flip-flops have their clocks tied low, so they alone may be unclocked
+set spare_clocks 0
+set lines {}
+foreach line [split $setup_text "\n"] {
+    if {[regexp {^\s*spare_[0-9]+_flop_[0-9]+/CLK$} $line]} {
+        incr spare_clocks
+    } else {
+        lappend lines $line
+    }
+}
+set index [lsearch -regexp $lines {There (are|is) [0-9]+ unclocked register/latch pins?\.}]
+if {$index >= 0 && [regexp {There (are|is) ([0-9]+) unclocked} [lindex $lines $index] -> verb count] && $count == $spare_clocks} {
+    set lines [lreplace $lines $index $index]
+}
+set setup_text [string trim [join $lines "\n"]]
 result "unconstrained endpoints" [expr {$setup_text eq ""}] \
-    [expr {$setup_text eq "" ? "none" : [join [lrange [split $setup_text "\n"] 0 3] {; }]}]
+    [expr {$setup_text eq "" ? "none, $spare_clocks spare flip-flops unclocked" : [join [lrange [split $setup_text "\n"] 0 3] {; }]}]
 
 set status [catch {check_placement -verbose} message]
 result "legal placement" [expr {$status == 0}] [expr {$status == 0 ? "check_placement clean" : $message}]

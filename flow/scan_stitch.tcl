@@ -161,3 +161,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
     puts [format "Scan chain %d: %d flip-flops on %s, scan_out %s scan_in" $chain [llength $flops] \
               [expr {$chain < 7 ? "clk" : "pclk"}] [expr {[llength $flops] % 2 ? "inverts" : "repeats"}]]
 }
+
+# Spare cells, after the chains so that none joins one
+source $::env(WUC_FLOW)/spares.tcl

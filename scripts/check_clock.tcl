@@ -107,8 +107,14 @@ if {[info exists ::env(CHECK_CORNER)]} {
     set ps [sta::time_sta_ui 1e-12]
 
     # Register and SRAM clock pins, which the clocks together must reach
+    # Spare flip-flops have their clocks tied low and need no clock
     set registers {}
     foreach pin [all_registers -clock_pins] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[regexp {^spare_[0-9]+_flop_[0-9]+/CLK$} [get_full_name $pin]] && [llength $net] == 1 &&
+            [regexp {^spare_[0-9]+_low$} [get_full_name $net]]} {
+            continue
+        }
         dict set registers [get_full_name $pin] 1
     }
     set register_cells {}

@@ -293,10 +293,15 @@ result "power straps" [expr {[llength $stray] == 0 && [dict exists $strap_layers
 # ---------------------------------------------------------------------------
 set plain {}
 set scan 0
+set spares 0
 set enable_open 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    set clock_pin [$inst findITerm CLK]
+    if {[regexp {^spare_[0-9]+_flop_[0-9]+$} [$inst getName]] && $clock_pin ne "NULL" &&
+        [$clock_pin getNet] ne "NULL" && [regexp {^spare_[0-9]+_low$} [[$clock_pin getNet] getName]]} {
+        incr spares
+    } elseif {[string match SDFH* $master]} {
         incr scan
         if {[[$inst findITerm SE] getNet] eq "NULL"} { incr enable_open }
     } elseif {[regexp {^(DFF|DHL|DLL|SDF|ASYNC)} $master]} {
@@ -304,7 +309,7 @@ foreach inst [$block getInsts] {
     }
 }
 result "scan flip-flops" [expr {$scan > 0 && [llength $plain] == 0 && $enable_open == 0}] \
-    "$scan SDFH, $enable_open with SE open, [llength $plain] other flip-flops [join [lrange $plain 0 3] {, }]"
+    "$scan SDFH, $enable_open with SE open, $spares spares tied off, [llength $plain] other flip-flops [join [lrange $plain 0 3] {, }]"
 
 # ---------------------------------------------------------------------------
 # Scan chains

@@ -81,6 +81,11 @@ foreach inst [$block getInsts] {
         dict set flop_clock [$inst getName] $clock
         dict incr counts [expr {$clock in {clk pclk} ? $clock : "other"}]
     } elseif {[regexp {^(DFF|DHL|DLL|ASYNC)} $master]} {
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {[regexp {^spare_[0-9]+_flop_[0-9]+$} [$inst getName]] && $clock_net ne "NULL" &&
+            [regexp {^spare_[0-9]+_low$} [$clock_net getName]]} {
+            continue
+        }
         puts "scan_chains: [$inst getName] ($master) has no scan input"
         dict incr counts other
     }

@@ -1,0 +1,139 @@
+# ===========================================================================
+# spares.tcl
+# Spare cell clusters for metal-only changes
+# ===========================================================================
+# Every input of a cluster, the flip-flop's clock included, is held low by
+# the cluster's own tie cell, so the spare flip-flops are no clock sinks.
+# The gates, ties and tie nets are dont_touch. The flip-flops are not,
+# because the tree builder stops on a dont_touch register (ODB-0370).
+
+source $::env(WUC_FLOW)/floorplan.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------------------
+# Cluster contents
+# ---------------------------------------------------------------------------
+# kind, master, cells a cluster
+set spare_kinds {
+    inv   INVx1_ASAP7_75t_R      2
+    buf   BUFx2_ASAP7_75t_R      1
+    nand  NAND2x1_ASAP7_75t_R    2
+    nor   NOR2x1_ASAP7_75t_R     2
+    aoi   AOI21x1_ASAP7_75t_R    1
+    oai   OAI21x1_ASAP7_75t_R    1
+    flop  DFFHQNx1_ASAP7_75t_L   1
+}
+set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
+
+foreach {kind master_name count} $spare_kinds {
+    if {[$db findMaster $master_name] eq "NULL"} {
+        error "spare master $master_name not found"
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Cluster centers in um
+# ---------------------------------------------------------------------------
+set macro_box {}
+foreach entry $::fp_macros {
+    lassign $entry name pattern x y orient width height
+    dict set macro_box $name [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+}
+set north_height [expr {$::fp_core_uy - $::fp_map_bottom}]
+set centers {}
+
+# Pixel band, nine columns by four rows
+set band_columns 9
+set band_rows    4
+set core_width   [expr {$::fp_core_ux - $::fp_core_lx}]
+set band_height  [expr {$::fp_band_uy - $::fp_core_ly}]
+for {set row 0} {$row < $band_rows} {incr row} {
+    for {set column 0} {$column < $band_columns} {incr column} {
+        lappend centers [list [expr {$::fp_core_lx + ($column + 0.5) * $core_width / $band_columns}] \
+                             [expr {$::fp_core_ly + ($row + 0.5) * $band_height / $band_rows}]]
+    }
+}
+
+# Map channels, three each
+foreach channel $::fp_channels {
+    lassign $channel name lx ux
+    for {set step 0} {$step < 3} {incr step} {
+        lappend centers [list [expr {($lx + $ux) / 2}] [expr {$::fp_map_bottom + ($step + 0.5) * $north_height / 3}]]
+    }
+}
+
+# Blend tail channel and APB area, two each
+set tail_x [expr {([lindex [dict get $macro_box strip] 2] + [lindex [dict get $macro_box rows_even] 0]) / 2}]
+set apb_x  [expr {($::fp_apb_lx + $::fp_apb_ux) / 2}]
+foreach x [list $tail_x $apb_x] {
+    for {set step 0} {$step < 2} {incr step} {
+        lappend centers [list $x [expr {$::fp_map_bottom + ($step + 0.5) * $north_height / 2}]]
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Cells
+# ---------------------------------------------------------------------------
+# Each cluster is laid out in rows 1.5 um wide at its center, as global
+# placement would leave it, and detailed placement legalizes it with the rest.
+set site       [expr {round(0.054 * $dbu)}]
+set row_height [expr {round(0.270 * $dbu)}]
+set row_width  [expr {round(1.5 * $dbu)}]
+set core_box   [$block getCoreArea]
+
+set cluster   0
+set spares    0
+set untouched {}
+foreach center $centers {
+    lassign $center center_x center_y
+    set tie [odb::dbInst_create $block $tie_master "spare_${cluster}_tie"]
+    set low [odb::dbNet_create $block "spare_${cluster}_low"]
+    [$tie findITerm L] connect $low
+    set members [list $tie]
+    lappend untouched $tie $low
+
+    foreach {kind master_name count} $spare_kinds {
+        set master [$db findMaster $master_name]
+        for {set index 0} {$index < $count} {incr index} {
+            set inst [odb::dbInst_create $block $master "spare_${cluster}_${kind}_$index"]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} { $iterm connect $low }
+            }
+            lappend members $inst
+            if {$kind ne "flop"} { lappend untouched $inst }
+            incr spares
+        }
+    }
+
+    set x0 [expr {round(($center_x - 0.75) * $dbu / $site) * $site}]
+    set y0 [expr {[$core_box yMin] + round((($center_y - 0.4) * $dbu - [$core_box yMin]) / $row_height) * $row_height}]
+    set x0 [expr {max([$core_box xMin], min($x0, [$core_box xMax] - $row_width - 2 * $dbu))}]
+    set y0 [expr {max([$core_box yMin], min($y0, [$core_box yMax] - 4 * $row_height))}]
+    set x $x0
+    set y $y0
+    foreach inst $members {
+        set width [[$inst getMaster] getWidth]
+        if {$x > $x0 && $x + $width > $x0 + $row_width} {
+            set x $x0
+            incr y $row_height
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr x $width
+    }
+
+    incr cluster
+}
+
+# global_connect passes over dont_touch instances, so the supplies are
+# connected before the flags are set
+global_connect
+
+foreach object $untouched {
+    $object setDoNotTouch 1
+}
+
+puts [format "Spares: %d cells in %d clusters, %d tie cells" $spares $cluster $cluster]
