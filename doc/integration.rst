@@ -338,3 +338,66 @@ views themselves are listed below.
   mode against the budgets of section 8.
 - The two SPEF files are equal, because ASAP7 has one set of extraction
   rules.
+
+10 Spare cells
+==============
+
+The block carries spare cells for metal-only changes after tape-out. They
+are added after global placement, in clusters of ten with one tie cell
+each, and detailed placement legalizes them with every other cell. In run
+``spares-1`` there were 460 spares in 46 clusters, about 1% of the
+block's cells, and every one of them was kept, unchanged, through repair,
+the clock tree, routing and fill.
+
+The cells of one cluster and of the block are given below. The gates are
+RVT, as most of the block's logic, and the flip-flop is LVT, as every
+other register.
+
+==============  ========================  ===========  =====
+Kind            Cell                      Per cluster  Block
+==============  ========================  ===========  =====
+Inverter        ``INVx1_ASAP7_75t_R``     2            92
+Buffer          ``BUFx2_ASAP7_75t_R``     1            46
+NAND            ``NAND2x1_ASAP7_75t_R``   2            92
+NOR             ``NOR2x1_ASAP7_75t_R``    2            92
+AOI             ``AOI21x1_ASAP7_75t_R``   1            46
+OAI             ``OAI21x1_ASAP7_75t_R``   1            46
+Flip-flop       ``DFFHQNx1_ASAP7_75t_L``  1            46
+Total spares                              10           460
+Tie             ``TIELOx1_ASAP7_75t_R``   1            46
+==============  ========================  ===========  =====
+
+The clusters are spread over the standard-cell area as listed below.
+Their centers are set from the floorplan's own coordinates, and detailed
+placement moved their cells by 0.64 um on average and 3.6 um at most in
+``spares-1``, so that no cluster spans more than 3.5 um.
+
+==========================  ========  ======================================
+Area                        Clusters  Centers
+==========================  ========  ======================================
+Pixel band                  36        9 columns 23.8 um apart by 4 rows
+                                      12.0 um apart, from (13.0, 7.1) um
+Map channels                6         3 in each channel, at x = 88.4 and
+                                      145.9 um, y = 65, 93 and 121 um
+Blend tail channel          2         x = 41.8 um, y = 72 and 114 um
+APB area                    2         x = 185.4 um, y = 72 and 114 um
+==========================  ========  ======================================
+
+Cluster ``N`` holds ``spare_N_tie`` and the spares
+``spare_N_KIND_I`` (``KIND`` one of ``inv``, ``buf``, ``nand``, ``nor``,
+``aoi``, ``oai``, ``flop``, and ``I`` from 0). Every input of a cluster,
+the flip-flop's ``CLK`` and ``D`` included, is held low by its tie cell
+through the net ``spare_N_low``, and every output is left open. An ECO
+takes the spare inputs off that net, and an ECO that uses a spare
+flip-flop must route a clock leaf to its ``CLK``.
+
+The gates, tie cells and tie nets are ``dont_touch``, so repair, buffer
+removal and sizing leave them as they are. The flip-flops are not,
+because the tree builder stops on a ``dont_touch`` register (ODB-0370).
+With their clocks tied they are no sinks of the clock tree and no members
+of a scan chain. The flow, floorplan, clock and scan chain checks accept
+a spare flip-flop only while its clock is on its cluster's tie net, so a
+flip-flop taken into use by an ECO is judged as any other register. In
+``spares-1`` sign-off's constraint, crossing and structure checks passed
+with the spares and needed no entry for them. The top needs nothing for
+the spares.

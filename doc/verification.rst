@@ -408,8 +408,10 @@ that was then discarded, and failed there. The trials are listed below.
      - ``apb_pready`` unknown during a BLEND_CYCLES read, XCHECK FAIL
    * - ``scripts/check_floorplan.tcl``
      - ``map1`` moved 1 um and ``errline`` turned to R180; separately, the
-       via stacks over ``map1`` removed
-     - four checks fail; the grid and SRAM-supply checks fail
+       via stacks over ``map1`` removed; the grid of ``route-4``, with no
+       M8 straps
+     - four checks fail; the grid and SRAM-supply checks fail; the strap
+       check fails (straps on M9 only)
    * - ``flow/check_flow.tcl``
      - the first placement (place-1), with open supply pins on new buffers
        and unconstrained reset synchronizers
@@ -425,9 +427,18 @@ that was then discarded, and failed there. The trials are listed below.
      - aspect 1.30 and utilization 64.3%, FAIL
    * - ``scripts/check_clock.tcl``
      - the placed database without a tree; a skew limit lowered to 0.3 ps;
-       a clock-path slew limit of 40 ps; a corrupt database
-     - FAIL in each case (no tree; pclk skew 0.4 ps; 47 pins over 40 ps;
-       no verdict)
+       a clock-path slew limit of 40 ps, and of 50 ps on ``route-4``; a
+       corrupt database
+     - FAIL in each case (no tree; pclk skew 0.4 ps; 47 pins over 40 ps,
+       6 over 50 ps; no verdict)
+   * - ``scripts/check_exceptions.tcl``
+     - the functional SDC with a false path between two ``clk`` registers
+       (``tests/faults/exceptions_clk_false_path.patch``)
+     - the covered same-clock path is reported, FAIL
+   * - ``flow/check_flow.tcl``, ``scripts/check_floorplan.tcl``
+     - the placed database of ``spares-1`` before the checks knew spare
+       flip-flops
+     - 46 unclocked flip-flops and 46 non-scan flip-flops reported, FAIL
    * - ``make scan-sim``
      - two scan connections swapped within chain 0, between chains 0 and 1,
        and between chains 0 and 7; a missing database
