@@ -174,19 +174,33 @@ from an input to an output.
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps. They are
 0.6 um wide and run north-south over the height of the core, one of each
 net every 3.24 um, alternating 1.62 um apart (65 ``VDD`` and 66 ``VSS``
-straps in ``route-4``). The LEF abstract gives each strap's place. Via stacks join them to the M1 and M2 rails and to the
-SRAMs' M4 supply pins, and no power strap runs on M3 to M8.
+straps). The LEF abstract gives each strap's place. Via stacks join them
+to the M1 and M2 rails and to the SRAMs' M4 supply pins. M8 straps 0.12
+um wide lie on every rail of the logic band south of the macro row and
+join the M9 straps above them. They are internal to the block and are no
+pins, and M3 to M7 carry no straps.
 
 The top must feed every M9 strap of both nets from the ``Pad`` layer
-through V9, at points no more than 50 um apart along each strap. The
-block's LEF obstructs M9 over its whole area, so the top cannot reach the
-straps from its own M9.
+through V9, at points no more than 12 um apart along each strap, each
+point a V9 array at least 4 um long. ``Pad`` straps 4 um wide, running
+east-west across the block, meet this: ``VDD`` centred at y = 7.5 + 12k um
+and ``VSS`` at y = 13.5 + 12k um (k = 0 to 10), 2 um apart. Where a
+``Pad`` strap crosses an M9 strap of its own net it carries an array of 6
+by 41 V9 cuts, 0.04 um square at a pitch of 0.097 um, enclosed by at least
+0.02 um in M9 and in ``Pad``. The technology LEF's ``Pad_M9`` rule and its
+``VIA9Pad`` via break the V9 width and spacing rules of the kit's DRC
+deck, so the arrays must be drawn with fixed cuts. The block's LEF
+obstructs M9 over its whole area, so the top cannot reach the straps from
+its own M9.
 
-The drops of the two levels add. Sign-off feeds each strap over its
-whole length, and the block's own drop is then that of its stacks, rails
-and SRAM pins, 0.77% on ``VDD`` and 1.07% on ``VSS`` (run ``signoff-4``). The limit is 2% a rail, so the top's grid must bring the
-supply to every feed point within the remaining 0.9%, or 5.7 mV at
-0.63 V.
+The drops of the two levels add. With this feed the block's own drop is
+0.83% on ``VDD`` and 1.15% on ``VSS`` (run ``ir-3``), against 0.77% and
+1.07% with each strap fed over its whole length, as in sign-off. Both
+worst points lie at the register files, which draw up to 6.3 mW each.
+Feed points 50 um apart would raise the block's drop to 2.66% and 3.83%.
+The block is given 1.2% a rail, so the top's grid, its ``Pad`` straps and
+the V9 arrays must hold every feed point within 0.8% of the supply, or
+5.0 mV at 0.63 V.
 
 5.2 SRAM power
 --------------

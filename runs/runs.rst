@@ -17,43 +17,46 @@ last database, taps and buffers included, and utilization counts cells and
 SRAMs over the core. A dash marks a figure that the stage reached does not
 give.
 
-===========  ==================  =============  =======  =========  ====  ========  =====  =========  ======
-Run          Commit              Stage reached  WNS      TNS        Hold  Overflow  DRC    Area, um2  Util.
-===========  ==================  =============  =======  =========  ====  ========  =====  =========  ======
-synth-1      ``eceebc9``         synthesis      \-       \-         \-    \-        \-     5,678      \-
-floorplan-1  ``eceebc9``, flow   floorplan      \-       \-         \-    \-        \-     6,055      53.3%
+===========  ==================  =============  =======  =========  ======  ========  =====  =========  ======
+Run          Commit              Stage reached  WNS      TNS        Hold    Overflow  DRC    Area, um2  Util.
+===========  ==================  =============  =======  =========  ======  ========  =====  =========  ======
+synth-1      ``eceebc9``         synthesis      \-       \-         \-      \-        \-     5,678      \-
+floorplan-1  ``eceebc9``, flow   floorplan      \-       \-         \-      \-        \-     6,055      53.3%
              before ``4b443a8``
-place-1      ``eceebc9``, flow   placement      -108.0   -40,274    \-    \-        \-     \-         \-
+place-1      ``eceebc9``, flow   placement      -108.0   -40,274    \-      \-        \-     \-         \-
              before ``4b443a8``
-place-2      ``4b443a8``, RTL    placement      -5.5     -11.4      \-    0         \-     6,471      53.7%
+place-2      ``4b443a8``, RTL    placement      -5.5     -11.4      \-      0         \-     6,471      53.7%
              ``0440af6``
-place-3      ``99b9d8e``         placement      -29.9    -332.2     \-    \-        \-     \-         \-
-place-4      ``1dfcd8c``         placement      +28.5    0          \-    0         \-     6,322      53.6%
-place-5      ``029910e``         placement      +32.2    0          \-    \-        \-     6,323      53.6%
-place-6      ``211b64e``         placement      +22.9    0          \-    \-        \-     6,324      53.6%
-cts-1        ``dca4dd0``, clock  clock tree     +2.0     0          +9.1  \-        \-     \-         \-
+place-3      ``99b9d8e``         placement      -29.9    -332.2     \-      \-        \-     \-         \-
+place-4      ``1dfcd8c``         placement      +28.5    0          \-      0         \-     6,322      53.6%
+place-5      ``029910e``         placement      +32.2    0          \-      \-        \-     6,323      53.6%
+place-6      ``211b64e``         placement      +22.9    0          \-      \-        \-     6,324      53.6%
+cts-1        ``dca4dd0``, clock  clock tree     +2.0     0          +9.1    \-        \-     \-         \-
              before ``9b9c421``
-cts-2        ``9b9c421``         clock tree     +31.5    0          +9.6  \-        \-     \-         \-
-route-1      ``9b9c421``         GDS            +27.9    0          +2.8  0         5,285  6,446      54.5%
-signoff-1    ``9b9c421``         sign-off       +27.9    0          +2.8  0         5,285  6,446      54.5%
-route-2      ``4904f94``         GDS            +19.5    0          +2.3  0         0      6,446      54.5%
-signoff-2    ``4904f94``         sign-off       +19.5    0          +2.3  0         0      6,446      54.5%
-route-3      ``96a7176``         GDS            +20.9    0          +3.9  0         0      6,443      54.4%
-signoff-3    ``96a7176``         sign-off       +20.9    0          +3.9  0         0      6,443      54.4%
-ir-1         ``96a7176``, grid   placement      \-       \-         \-    0         \-     \-         \-
+cts-2        ``9b9c421``         clock tree     +31.5    0          +9.6    \-        \-     \-         \-
+route-1      ``9b9c421``         GDS            +27.9    0          +2.8    0         5,285  6,446      54.5%
+signoff-1    ``9b9c421``         sign-off       +27.9    0          +2.8    0         5,285  6,446      54.5%
+route-2      ``4904f94``         GDS            +19.5    0          +2.3    0         0      6,446      54.5%
+signoff-2    ``4904f94``         sign-off       +19.5    0          +2.3    0         0      6,446      54.5%
+route-3      ``96a7176``         GDS            +20.9    0          +3.9    0         0      6,443      54.4%
+signoff-3    ``96a7176``         sign-off       +20.9    0          +3.9    0         0      6,443      54.4%
+ir-1         ``96a7176``, grid   placement      \-       \-         \-      0         \-     \-         \-
              of ``db98ab6``
-route-4      ``db98ab6``         GDS            +23.9    0          +4.3  0         0      6,443      54.4%
-signoff-4    ``db98ab6``         sign-off       +23.9    0          +4.3  0         0      6,443      54.4%
-signoff-5    ``db98ab6``         sign-off       +23.9    0          +4.3  0         0      6,443      54.4%
-eco-1        ``4904f94``, ECO    ECO routing    \-       \-         \-    \-        86     \-         \-
+route-4      ``db98ab6``         GDS            +23.9    0          +4.3    0         0      6,443      54.4%
+signoff-4    ``db98ab6``         sign-off       +23.9    0          +4.3    0         0      6,443      54.4%
+signoff-5    ``db98ab6``         sign-off       +23.9    0          +4.3    0         0      6,443      54.4%
+eco-1        ``4904f94``, ECO    ECO routing    \-       \-         \-      \-        86     \-         \-
              trial
-ir-2         ``db98ab6``, M8     placement      \-       \-         \-    0         \-     \-         \-
+ir-2         ``db98ab6``, M8     placement      \-       \-         \-      0         \-     \-         \-
              grid trial
-spares-1     ``87236f7``, spare  GDS            +11.4    0          +10.0 0         0      \-         \-
+ir-3         ``db98ab6``, grid   placement      \-       \-         \-      \-        \-     \-         \-
+             of ``6499163``,
+             feed trial
+spares-1     ``87236f7``, spare  GDS            +11.4    0          +10.0   0         0      \-         \-
              cells trial
-eco-2        ``db98ab6``, ECO    ECO routing    \-       \-         \-    \-        221    \-         \-
+eco-2        ``db98ab6``, ECO    ECO routing    \-       \-         \-      \-        221    \-         \-
              stage uncommitted
-===========  ==================  =============  =======  =========  ====  ========  =====  =========  ======
+===========  ==================  =============  =======  =========  ======  ========  =====  =========  ======
 
 2 Notes
 =======
