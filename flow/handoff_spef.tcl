@@ -25,4 +25,17 @@ if {!$routed} {
 # is written under its own name, for read_spef -corner at the top.
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(HANDOFF_DIR)/wuc_$corner.spef
+set spef $::env(HANDOFF_DIR)/wuc_$corner.spef
+write_spef $spef
+
+# The header's date is fixed, so that a rebuild from the same layout gives
+# the same file and the committed copy can be compared with it
+set channel [open $spef r]
+set text [read $channel]
+close $channel
+if {![regsub {\n\*DATE "[^"\n]*"\n} $text "\n*DATE \"\"\n" text]} {
+    error "no *DATE line in $spef"
+}
+set channel [open $spef w]
+puts -nonewline $channel $text
+close $channel

@@ -4,13 +4,15 @@
 # ===========================================================================
 
 CHECKS_DIR     := build/checks
-CHECK_RESULTS  ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS),$(abspath build/flow/results/asap7/wuc/base))
+CHECK_BASE     ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS),$(abspath build/flow/results/asap7/wuc/base))
+CHECK_RESULTS  ?= $(if $(ECO_RESULTS),$(ECO_RESULTS),$(abspath build/flow/results/asap7/wuc/eco))
 
-# Database under test, by default the final one, e.g.
+# Database under test, by default the one after the ECO, e.g.
 # make own-checks CHECK_DB=build/flow/results/asap7/wuc/base/5_route.odb
+# The floorplan and the synthesized design come from the base flow.
 CHECK_DB           ?= $(CHECK_RESULTS)/6_final.odb
-CHECK_FLOORPLAN_DB ?= $(CHECK_RESULTS)/2_floorplan.odb
-CHECK_SYNTH_DB     ?= $(CHECK_RESULTS)/1_synth.odb
+CHECK_FLOORPLAN_DB ?= $(CHECK_BASE)/2_floorplan.odb
+CHECK_SYNTH_DB     ?= $(CHECK_BASE)/1_synth.odb
 
 # Empty limits keep the targets. A lower value tightens the clock check
 # (CHECK_MAX_SKEW_PS=40, for example), and a higher one fails it.

@@ -3,21 +3,23 @@
 # Hand-off views of wuc for the top level
 # ===========================================================================
 
-# The views are written from the final database. A trial from an earlier
-# stage reads that database as it stands, never rebuilds it, and writes to a
-# folder of its own, for example
+# The views are written from the final database after the ECO. A trial from
+# an earlier stage of the base flow reads that database as it stands, never
+# rebuilds it, and writes to a folder of its own, for example
 #   make -k handoff HANDOFF_STAGE=3_place
 # A trial has no GDS, and no SPEF before routing, so those targets fail.
 HANDOFF_STAGE ?= 6_final
-HANDOFF_DB    := $(FLOW_RESULTS)/$(HANDOFF_STAGE).odb
 
 ifeq ($(HANDOFF_STAGE),6_final)
-HANDOFF_DIR   ?= build/handoff
-handoff_input := $(HANDOFF_DB)
+HANDOFF_RESULTS := $(ECO_RESULTS)
+HANDOFF_DIR     ?= build/handoff
+handoff_input    = $(HANDOFF_DB)
 else
-HANDOFF_DIR   ?= build/handoff-$(HANDOFF_STAGE)
-handoff_input := FORCE
+HANDOFF_RESULTS := $(FLOW_RESULTS)
+HANDOFF_DIR     ?= build/handoff-$(HANDOFF_STAGE)
+handoff_input    = FORCE
 endif
+HANDOFF_DB      := $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).odb
 
 HANDOFF_CORNERS := ss ff
 HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
@@ -32,7 +34,10 @@ handoff_routed   := $(filter-out 1_% 2_% 3_% 4_% 5_1_%,$(HANDOFF_STAGE))
 
 .PHONY: handoff FORCE
 
-handoff: $(handoff_reports)
+# The GDS and SPEF views are also kept compressed, as the repository holds them
+handoff_packed   := $(addprefix $(HANDOFF_DIR)/,wuc.gds.gz $(addsuffix .gz,$(notdir $(handoff_spef))))
+
+handoff: $(handoff_reports) $(handoff_packed)
 	@echo "handoff: views of $(notdir $(HANDOFF_DB)) in $(HANDOFF_DIR), each read back"
 
 # ---------------------------------------------------------------------------
@@ -58,9 +63,26 @@ handoff_openroad = . $(HANDOFF_DIR)/platform.env && openroad -no_init -no_splash
 # ---------------------------------------------------------------------------
 # GDS
 # ---------------------------------------------------------------------------
-$(HANDOFF_DIR)/wuc.gds: $(FLOW_RESULTS)/$(HANDOFF_STAGE).gds $(handoff_input)
+# Written again without time stamps, so that the same layout always gives
+# the same bytes
+define handoff_gds_copy
+import sys
+import klayout.db as db
+
+layout = db.Layout()
+layout.read(sys.argv[1])
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(sys.argv[2], options)
+endef
+export handoff_gds_copy
+
+$(HANDOFF_DIR)/wuc.gds: $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).gds $(handoff_input)
 	@mkdir -p $(@D)
-	cp $< $@
+	python3 -c "$$handoff_gds_copy" $< $@
+
+$(HANDOFF_DIR)/%.gz: $(HANDOFF_DIR)/%
+	gzip -n -9 -c $< > $@
 
 # ---------------------------------------------------------------------------
 # LEF abstract, netlist, pin order and integration SDC
@@ -135,3 +157,43 @@ export handoff_gds_check
 
 $(HANDOFF_LOGS)/gds.rpt: $(HANDOFF_DIR)/wuc.gds $(HANDOFF_DIR)/wuc.lef
 	@$(call handoff_check,python3 -c "$$handoff_gds_check" $(HANDOFF_DIR)/wuc.gds $(HANDOFF_DIR)/wuc.lef,check_gds)
+
+# ---------------------------------------------------------------------------
+# Committed views
+# ---------------------------------------------------------------------------
+# Copies the views of a finished hand-off into handoff/ with a manifest that
+# names the run and the commit of the checkout that built them, e.g.
+#   make handoff-commit HANDOFF_RUN=route-5 HANDOFF_CHECKOUT=/path/to/clone \
+#        HANDOFF_DIR=/path/to/clone/build/handoff
+# Sign-off compares the copies with the views that each later run builds.
+HANDOFF_RUN       ?=
+HANDOFF_CHECKOUT  ?= .
+HANDOFF_COMMITTED := wuc.gds.gz wuc.lef wuc.v wuc_pins.csv wuc.sdc wuc_ss.lib wuc_ff.lib wuc_ss.spef.gz wuc_ff.spef.gz
+
+.PHONY: handoff-commit
+handoff-commit:
+	@test -n "$(HANDOFF_RUN)" || { echo "handoff-commit: name the run, HANDOFF_RUN=..."; exit 1; }
+	@for file in $(HANDOFF_COMMITTED) logs/abstract.rpt logs/liberty.rpt logs/spef.rpt logs/gds.rpt ; do \
+	    test -s $(HANDOFF_DIR)/$$file || { echo "handoff-commit: $(HANDOFF_DIR)/$$file missing"; exit 1; } ; \
+	done
+	@commit=$$(git -C $(HANDOFF_CHECKOUT) rev-parse HEAD) && \
+	dirty=$$(git -C $(HANDOFF_CHECKOUT) status --porcelain --untracked-files=no | wc -l) && \
+	test "$$dirty" -eq 0 || { echo "handoff-commit: $(HANDOFF_CHECKOUT) has uncommitted changes"; exit 1; } ; \
+	mkdir -p handoff && \
+	{ echo "# Hand-off views of wuc, copied by make handoff-commit from make handoff" ; \
+	  echo "run    $(HANDOFF_RUN)" ; \
+	  echo "commit $$commit" ; \
+	  echo "" ; \
+	  printf "%-18s %-30s %s\n" file generator sha256 ; \
+	  for file in $(HANDOFF_COMMITTED) ; do \
+	      case $$file in \
+	          wuc.gds.gz)      generator=flow/finish,mk/handoff.mk ;; \
+	          wuc_*.spef.gz)   generator=flow/handoff_spef.tcl ;; \
+	          wuc_*.lib)       generator=flow/handoff_timing.tcl ;; \
+	          *)               generator=flow/handoff_abstract.tcl ;; \
+	      esac ; \
+	      cp $(HANDOFF_DIR)/$$file handoff/$$file ; \
+	      printf "%-18s %-30s %s\n" $$file $$generator $$(sha256sum handoff/$$file | cut -d' ' -f1) ; \
+	  done ; } > handoff/manifest.txt
+	@cat handoff/manifest.txt
+

@@ -5,14 +5,16 @@
 
 FLOW_HOME    ?= /opt/orfs/flow
 SCAN_DIR     := build/scan
-SCAN_RESULTS := build/flow/results/asap7/wuc/base
+SCAN_BASE    := build/flow/results/asap7/wuc/base
+SCAN_RESULTS := build/flow/results/asap7/wuc/eco
 
-# The most advanced stitched database, or another one named on the command
-# line (SCAN_ODB=...). The chains are stitched in placement.
-SCAN_ODB ?= $(firstword $(wildcard $(addprefix $(SCAN_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+# The most advanced stitched database, the ECO's first, or another one named
+# on the command line (SCAN_ODB=...). The chains are stitched in placement.
+SCAN_ODB ?= $(firstword $(wildcard $(SCAN_RESULTS)/6_final.odb \
+    $(addprefix $(SCAN_BASE)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 
-# The flow writes its own netlist with the final database
-SCAN_FLOW_NETLIST = $(if $(filter $(abspath $(SCAN_RESULTS)/6_final.odb),$(abspath $(SCAN_ODB))),$(wildcard $(SCAN_RESULTS)/6_final.v))
+# The flow writes its own netlist with each final database
+SCAN_FLOW_NETLIST = $(if $(filter %/6_final.odb,$(SCAN_ODB)),$(wildcard $(SCAN_ODB:.odb=.v)))
 SCAN_NETLIST      = $(or $(SCAN_FLOW_NETLIST),$(SCAN_DIR)/wuc.v)
 
 SCAN_MACROS  := tb/macros/fakeram_256x128.v tb/macros/fakeram7_64x256.v tb/macros/fakeregfile_64x64.v
@@ -46,7 +48,7 @@ $(SCAN_DIR)/cells.v: $(SCAN_LIBERTY) $(SCAN_GATES) mk/scan.mk
 # being newer than the last run's outputs.
 scan-sim: $(SCAN_DIR)/cells.v
 	@date +%s > $(SCAN_DIR)/start
-	@test -n "$(SCAN_ODB)" || { echo "SCAN FAIL no stitched database in $(SCAN_RESULTS)"; exit 1; }
+	@test -n "$(SCAN_ODB)" || { echo "SCAN FAIL no stitched database in $(SCAN_RESULTS) or $(SCAN_BASE)"; exit 1; }
 	@test -f "$(SCAN_ODB)" || { echo "SCAN FAIL $(SCAN_ODB) is missing"; exit 1; }
 	@echo "scan-sim: $(SCAN_ODB), netlist $(SCAN_NETLIST)"
 	@rm -f $(SCAN_DIR)/chains.txt $(SCAN_DIR)/wuc.v $(SCAN_DIR)/scan.vvp $(SCAN_DIR)/scan.log

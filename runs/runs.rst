@@ -56,6 +56,8 @@ spares-1     ``87236f7``, spare  GDS            +11.4    0          +10.0   0   
              cells trial
 eco-2        ``db98ab6``, ECO    ECO routing    \-       \-         \-      \-        221    \-         \-
              stage uncommitted
+eco-3        ``db98ab6``, ECO    ECO routing    \-       \-         \-      \-        571    \-         \-
+             stage uncommitted
 ===========  ==================  =============  =======  =========  ======  ========  =====  =========  ======
 
 2 Notes
@@ -81,8 +83,8 @@ extracted parasitics, whose clock trunk nets were not extracted
 The hold of ``route-3`` to ``signoff-5`` is that of sign-off at FF. The
 WNS and hold of ``spares-1`` are those of the flow at global route and at
 the clock tree, since it was not signed off. The
-DRC count of ``eco-1`` and ``eco-2`` is that of the router, and neither
-wrote a database. The
+DRC count of ``eco-1`` and ``eco-2`` is that of the router. Neither wrote
+a database, and ``eco-3`` was stopped during its third attempt. The
 overflow of ``ir-1`` and ``ir-2`` is that of a global route of the clock
 tree database of ``route-3`` and ``route-4`` with the new grid, in a
 scratch session.

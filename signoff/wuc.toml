@@ -7,10 +7,26 @@ include  = "signoff/wuc.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The layout under test is the ECO's. The ECO stage runs the parasitics group
+# alone on the base database (-D layout=build/flow/results/asap7/wuc/base), so
+# that the change is timed on sign-off's own extraction.
+[vars]
+layout = "build/flow/results/asap7/wuc/eco"
+
 [files]
 synth = "build/flow/results/asap7/wuc/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/wuc/base/6_final.odb"
-gds   = "build/flow/results/asap7/wuc/base/6_final.gds"
+odb   = "$layout/6_final.odb"
+gds   = "$layout/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# ECO against the routed base database
+# ---------------------------------------------------------------------------
+
+[frozen]
+start  = "build/flow/results/asap7/wuc/base/6_final.odb"
+keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["FILLER_*"]
+reason = "the ECO removes the filler cells before its change and places them again after it, under new names"
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,41 @@
+# ===========================================================================
+# eco.mk
+# ECO stage on the final database
+# ===========================================================================
+
+# The change is a Tcl file sourced on the base database, hold repair unless
+# another is named, e.g. make eco ECO_CHANGE=flow/eco_spares.tcl. It is timed
+# in one mode at a time, ECO_MODE, with sign-off's views at SS and FF.
+ECO_CHANGE  ?= flow/eco_hold.tcl
+ECO_MODE    ?= func
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/wuc/eco
+ECO_LOGS    := $(FLOW_WORK)/logs/asap7/wuc/eco
+ECO_DIR     := $(abspath build/eco)
+
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+
+.PHONY: eco
+
+eco: $(ECO_RESULTS)/6_final.odb
+
+$(eval $(call flow_stamp,eco,cat flow/eco.tcl $(ECO_CHANGE) constraints/$(ECO_MODE).sdc constraints/wuc_common.tcl ; \
+    $(call flow_section,Routing) ; $(call flow_section,Finishing) ; echo '$(ECO_MODE)'))
+
+# ---------------------------------------------------------------------------
+# Parasitics, change and routing, final views
+# ---------------------------------------------------------------------------
+# The change is timed on sign-off's own extraction of the base database, so
+# that its slack is the one sign-off reads for every unchanged net.
+$(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sum
+	$(ECO_ORFS) clean_finish
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	signoff run signoff/wuc.toml --only parasitics -D layout=$(FLOW_RESULTS) --out $(ECO_DIR)/parasitics
+	WUC_ECO_BASE=$< WUC_ECO_PARASITICS=$(ECO_DIR)/parasitics WUC_ECO_MODE=$(ECO_MODE) \
+	WUC_ECO_CHANGE=$(abspath $(ECO_CHANGE)) \
+	    $(ECO_ORFS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb ;
