@@ -5,9 +5,12 @@
 
 # The change is a Tcl file sourced on the base database, hold repair unless
 # another is named, e.g. make eco ECO_CHANGE=flow/eco_spares.tcl. It is timed
-# in one mode at a time, ECO_MODE, with sign-off's views at SS and FF.
+# with sign-off's views at SS and FF under the constraints ECO_MODE names.
+# The flow's own constraints leave the test inputs free, so that the repair
+# sees the hold paths of both sign-off modes. With the functional ones alone
+# the scan enable's paths kept 8.5 ps (eco-4).
 ECO_CHANGE  ?= flow/eco_hold.tcl
-ECO_MODE    ?= func
+ECO_MODE    ?= wuc
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/wuc/eco
 ECO_LOGS    := $(FLOW_WORK)/logs/asap7/wuc/eco
 ECO_DIR     := $(abspath build/eco)
