@@ -23,10 +23,8 @@ gds   = "$layout/6_final.gds"
 # ---------------------------------------------------------------------------
 
 [frozen]
-start  = "build/flow/results/asap7/wuc/base/6_final.odb"
-keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "the ECO removes the filler cells before its change and places them again after it, under new names"
+start = "build/flow/results/asap7/wuc/base/6_final.odb"
+keep  = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
 # ---------------------------------------------------------------------------
 # Modes
