@@ -161,9 +161,12 @@ global_route -end_incremental
 # an access point (DRT-1231), and left violations against kept wires that the
 # router would not rip up (eco-2, eco-3). Every signal wire is therefore
 # removed, and the router routes the block again on the kept global guides,
-# as the flow's own routing step does, with every cell in its place.
+# as the flow's own routing step does, with every cell in its place. The
+# clock nets keep their wires, so that the tree's arrivals stay as the
+# repair timed them. With the tree routed again, the repaired 13.3 ps read
+# 8.8 ps, on a scan hop whose flip-flops' clocks differ by 30 ps (eco-5).
 set unrouted [unroute [lmap net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} { continue }
     $net getName
 }]]
 puts "ECO nets:  [dict size $touched] touched, $unrouted unrouted in all"
