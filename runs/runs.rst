@@ -58,6 +58,13 @@ eco-2        ``db98ab6``, ECO    ECO routing    \-       \-         \-      \-  
              stage uncommitted
 eco-3        ``db98ab6``, ECO    ECO routing    \-       \-         \-      \-        571    \-         \-
              stage uncommitted
+route-5      ``2cb0eb2``         GDS            +29.2    0          +5.3    0         0      \-         \-
+eco-4        ``9f49a5e``, ECO    GDS            +26.6    0          +8.5    \-        0      6,591      55.0%
+             on route-5
+signoff-6    ``9f49a5e``         sign-off       +26.6    0          +8.5    \-        0      6,591      55.0%
+eco-5        ``ed4e33f``, ECO    GDS            +33.1    0          +8.8    \-        0      6,591      55.0%
+             on route-5
+signoff-7    ``8a8e6bb``         sign-off       +33.1    0          +8.8    \-        0      6,591      55.0%
 ===========  ==================  =============  =======  =========  ======  ========  =====  =========  ======
 
 2 Notes
@@ -80,7 +87,9 @@ router's own count is zero. Their slack comes from the sign-off run with
 extracted parasitics, whose clock trunk nets were not extracted
 (``signoff-1``).
 
-The hold of ``route-3`` to ``signoff-5`` is that of sign-off at FF. The
+The hold of ``route-3`` to ``signoff-5`` and of the ECO and sign-off runs
+from ``eco-4`` on is that of sign-off at FF, the worse of the two modes,
+and that of ``route-5`` is the flow's final report at FF. The
 WNS and hold of ``spares-1`` are those of the flow at global route and at
 the clock tree, since it was not signed off. The
 DRC count of ``eco-1`` and ``eco-2`` is that of the router. Neither wrote
