@@ -168,3 +168,35 @@ reason = "the eight scan chains are stitched after synthesis, on the placed desi
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# ---------------------------------------------------------------------------
+# Committed hand-off views
+# ---------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "handoff/wuc.gds.gz"
+built     = "build/handoff/wuc.gds.gz"
+
+[[rebuilt]]
+committed = "handoff/wuc.lef"
+built     = "build/handoff/wuc.lef"
+
+[[rebuilt]]
+committed = "handoff/wuc.v"
+built     = "build/handoff/wuc.v"
+
+[[rebuilt]]
+committed = "handoff/wuc_pins.csv"
+built     = "build/handoff/wuc_pins.csv"
+
+[[rebuilt]]
+committed = "handoff/wuc.sdc"
+built     = "build/handoff/wuc.sdc"
+
+[[rebuilt]]
+committed = "handoff/wuc_*.lib"
+built     = "build/handoff/wuc_*.lib"
+
+[[rebuilt]]
+committed = "handoff/wuc_*.spef.gz"
+built     = "build/handoff/wuc_*.spef.gz"
