@@ -11,14 +11,14 @@ Sumbawa-WUC Integration Notes
 ========
 
 The block ``wuc`` is one flat hardened macro on ASAP7, closed at 1.0 GHz
-at the SS corner (0.63 V, 100 C). It holds about 49,000 standard cells and
+at the SS corner (0.63 V, 100 C). It holds about 47,600 standard cells and
 eight SRAM macros, and one instance serves each eye of the display
 processor. Its function, ports and registers are given in the
 specification and the interface description. This document gives what
 the top level needs to place, connect and time the block.
 
-``make handoff`` writes every view from the final database of the flow
-into ``build/handoff`` and reads each one back before it is handed over.
+``make handoff`` writes every view from the final database into
+``build/handoff`` and reads each one back before it is handed over.
 
 2 Outline and pins
 ==================
@@ -26,10 +26,9 @@ into ``build/handoff`` and reads each one back before it is handed over.
 2.1 Outline
 -----------
 
-The outline is rectangular, with its long side east-west. It is derived
-from the synthesized area at 52% utilization until RTL freeze, so the
-figures below are those of the current floorplan, and the LEF abstract of
-the delivered database gives the binding size.
+The outline is rectangular, with its long side east-west. It was derived
+from the synthesized area at 52% utilization and frozen at RTL freeze,
+and the LEF abstract of the delivered database gives the binding size.
 
 =======================  ================================
 Item                     Value
@@ -103,13 +102,27 @@ Clock      func period   shift period  Setup uncert.   Hold uncert.   Pin
 
 The insertion delay from each clock pin to the block's registers and SRAM
 clock pins is held to at most 350 ps, with at most 80 ps of skew, at every
-corner. In ``route-4`` it is 315.9 ps for ``clk`` with 40.8 ps of skew, and
-106.6 ps for ``pclk`` with 40.1 ps, at SS. The timing views carry it as
-the clock pins' minimum and maximum
-clock-tree arcs, so the top's tree builder can balance the block against
-its own registers. The top must time the views with propagated clocks,
-because with ideal clocks OpenSTA takes the block's insertion delay out of
-its clock-to-output arcs.
+corner. The figures of the delivered database (run ``eco-6``) are given
+below, from the project's clock check with the sign-off parasitics.
+
+=========  ======  ==============  ==========  ===================
+Clock      Corner  Insertion, ps   Skew, ps    Slowest clock slew
+=========  ======  ==============  ==========  ===================
+``clk``    SS      317.5           70.7        58.5 ps
+``clk``    TT      250.3           56.5        49.9 ps
+``clk``    FF      215.8           48.8        46.2 ps
+``pclk``   SS      102.7           40.1        32.5 ps
+``pclk``   TT      78.8            31.3        28.3 ps
+``pclk``   FF      66.5            26.6        27.5 ps
+=========  ======  ==============  ==========  ===================
+
+The timing views carry the insertion as the clock pins' minimum and
+maximum clock-tree arcs, so the top's tree builder can balance the block
+against its own registers. The top must time the views with propagated
+clocks, because with ideal clocks OpenSTA takes the block's insertion
+delay out of its clock-to-output arcs. The clock-path slew inside the
+block is limited to 70 ps (specification, section 12.1), and the top must
+bring each clock to its pin with no slower edge than that.
 
 3.2 Resets
 ----------
@@ -155,6 +168,10 @@ Ports                                       Clock   Input delay max, min  Output
 ``scan_in[6:0]``, ``scan_out[6:0]``         clk     400 ps, 0             400 ps, 0
 ``scan_in[7]``, ``scan_out[7]``             pclk    2,000 ps, 0           2,000 ps, 0
 ==========================================  ======  ====================  ====================
+
+Each budget is the top's share of the period. The block uses the rest,
+1,000 ps less 400 ps at a ``clk`` input and less 500 ps at a ``clk``
+output, and meets it at SS with the setup uncertainty and 5% derate in.
 
 The minimum delays are zero. An input must therefore not change before
 the clock edge at the block, and the path from an output to the register
@@ -223,9 +240,14 @@ Total                  8                                              10.6 mW
 =======
 
 The views delivered and the way each is made are given below. All come
-from the final database of the flow, ``6_final.odb``. The timing views are
-written one corner a session, since with both corners loaded the fast
-view would get the slow clock-to-output.
+from the final database of the ECO stage, which is the routed database of
+the flow after the hold repair, and are written by ``make handoff``. The
+timing views are written one corner a session, since with both corners
+loaded the fast view would get the slow clock-to-output. The views are
+committed under ``handoff/`` with a manifest that names the run, the
+commit and each file's checksum, and the GDS and SPEF are compressed
+there. Every sign-off run compares the committed views with those built
+from its own layout, so a layout that no longer matches them fails it.
 
 .. list-table::
    :header-rows: 1
@@ -235,9 +257,9 @@ view would get the slow clock-to-output.
      - View
      - Made by
      - Corner
-   * - ``wuc.gds``
+   * - ``wuc.gds.gz``
      - layout
-     - copy of the flow's final GDS, streamed by KLayout with the kit's cell layouts
+     - the final GDS, streamed by KLayout with the kit's cell layouts and written again without time stamps
      - none
    * - ``wuc.lef``
      - abstract
@@ -255,9 +277,9 @@ view would get the slow clock-to-output.
      - netlist
      - ``write_verilog``, without the cells that have no signal pins (taps, fillers, decaps)
      - none
-   * - ``wuc_ss.spef``, ``wuc_ff.spef``
+   * - ``wuc_ss.spef.gz``, ``wuc_ff.spef.gz``
      - parasitics
-     - ``extract_parasitics`` with the kit's extraction rules
+     - ``extract_parasitics`` with the kit's extraction rules, equal to sign-off's, with an empty date in the header
      - one rule set, equal files
    * - ``wuc.sdc``
      - constraints
@@ -300,7 +322,8 @@ GDS                KLayout      one top cell ``wuc``, extent equal to the LEF si
 ======================
 
 Signals route on M2 to M7 inside the block, with cell pins and rails on
-M1 and M2, and the power mesh uses M8 and M9. The LEF obstructs M1 to M9
+M1 and M2. The power mesh uses M9 over the whole block and M8 over the
+logic band, and M8 carries the via stacks' landings everywhere else. The LEF obstructs M1 to M9
 over the whole outline, so the top must route no wire and place no cell
 over the block. The pins are reached from outside the die edge on M4 to
 the west and east and on M5 to the north and south. Only the ``Pad``
@@ -314,9 +337,30 @@ from the top.
 Full scan has eight chains, each running from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 shift on ``clk`` and chain 7 on ``pclk``,
 so no chain crosses clocks. The scan flip-flops have only QN, so a chain
-of odd length returns its data inverted. The length and inversion of each
-chain are given in the specification, section 11, and the scan shift
-simulation reads them again from the database that it simulates.
+of odd length returns its data inverted. The chains of the delivered
+netlist are given below, as the scan shift simulation traced them in run
+``eco-6``.
+
+=========  ===============  ================  ========  =======  =========
+Chain      Scan input       Scan output       Clock     Length   Inverts
+=========  ===============  ================  ========  =======  =========
+0          ``scan_in[0]``   ``scan_out[0]``   ``clk``   729      yes
+1          ``scan_in[1]``   ``scan_out[1]``   ``clk``   729      yes
+2          ``scan_in[2]``   ``scan_out[2]``   ``clk``   729      yes
+3          ``scan_in[3]``   ``scan_out[3]``   ``clk``   728      no
+4          ``scan_in[4]``   ``scan_out[4]``   ``clk``   728      no
+5          ``scan_in[5]``   ``scan_out[5]``   ``clk``   728      no
+6          ``scan_in[6]``   ``scan_out[6]``   ``clk``   728      no
+7          ``scan_in[7]``   ``scan_out[7]``   ``pclk``  345      yes
+=========  ===============  ================  ========  =======  =========
+
+The chains are stitched by place after global placement, so the order of
+the flip-flops follows the layout and is given only by the netlist
+``wuc.v``: each flip-flop's SI is driven by the QN of the one before it,
+through buffers and inverters only. No scan DEF or chain file is
+delivered, and the top's pattern generation traces the chains in that
+netlist from the scan ports. The 46 spare flip-flops (section 10) are on
+no chain.
 
 In shift mode the top holds ``test_mode`` at 1, which also bypasses the
 reset synchronizers, and shifts at 100 MHz on both clocks. ``scan_en`` then
@@ -328,11 +372,11 @@ must be held at 0.
 9 Known limits
 ==============
 
-The views are written from the final database of ``route-4``, whose
-sign-off is recorded as ``signoff-5``, and each view is read back by
-``make handoff``. The SPEF views hold the flow's own extraction, one rules
-file for both corners. The limits of the
-views themselves are listed below.
+The views are written from the final database of run ``eco-6``, whose
+sign-off is recorded as ``signoff-9``, and each view is read back by
+``make handoff``. The SPEF views hold the same extraction as sign-off,
+one rules file for both corners. The limits of the views themselves are
+listed below.
 
 - The SRAMs have a typical Liberty only. The block's sign-off derates them
   by 10% each way, and every figure through them is an estimate. No
@@ -352,6 +396,11 @@ views themselves are listed below.
   mode against the budgets of section 8.
 - The two SPEF files are equal, because ASAP7 has one set of extraction
   rules.
+- The LEF abstract obstructs M1 to M9 over the whole outline, the supply
+  straps on M9 included, so a tool that will not connect to a pin under
+  an obstruction must take the straps from the ``Pad`` layer through V9
+  (section 5.1).
+- No scan DEF or chain order file is delivered (section 8).
 
 10 Spare cells
 ==============
@@ -415,3 +464,38 @@ flip-flop taken into use by an ECO is judged as any other register. In
 ``spares-1`` sign-off's constraint, crossing and structure checks passed
 with the spares and needed no entry for them. The top needs nothing for
 the spares.
+
+11 Timing at the top
+====================
+
+11.1 Abstracted timing
+----------------------
+
+For timing with the block as a cell, the top reads ``wuc.lef`` and the
+Liberty view of each corner, ``wuc_ss.lib`` in the SS session and
+``wuc_ff.lib`` in the FF session, with propagated clocks. The views hold
+the block's boundary paths only, measured with the sign-off parasitics.
+They carry no on-chip variation derate (section 9), so the top applies
+its own 5% to the block's arcs, as the block's sign-off does inside.
+
+11.2 Flat timing
+----------------
+
+For flat timing the top links ``wuc.v`` under the block's instance and
+reads ``wuc_ss.spef`` or ``wuc_ff.spef`` onto it with
+``read_spef -path`` in the session of that corner. The block's own
+constraints are not read again. The top's SDC times the block's internal
+paths with the top's clocks, which must have the block's periods and
+uncertainties (section 3.1). The SRAM views must be derated by 10% each
+way, as the block's sign-off does, because they are typical only.
+
+11.3 Hold margin
+----------------
+
+Flat timing at a top reads a block's internal hold some 4 to 6 ps worse
+than the block timed alone, because the top's clock arrives through its
+own tree and its variation is counted across the boundary. The block
+therefore keeps at least 10 ps of hold at FF at every endpoint in both
+modes, with its 8 ps of hold uncertainty in. In run ``eco-6`` the worst is
++12.3 ps in both modes, which leaves the top 2.3 ps beyond that allowance.
+

@@ -18,7 +18,7 @@ back under full scale by the headroom limiter, and dithered from 12 to 10
 bits by Floyd-Steinberg error diffusion.
 
 The block is one flat macro named ``wuc`` on ASAP7, closed at 1.0 GHz at
-the SS corner (0.63 V, 100 C). It holds about 45,700 standard cells and
+the SS corner (0.63 V, 100 C). It holds about 47,600 standard cells and
 eight SRAM macros (section 8.5). The ports, registers and every outcome that can be seen
 from outside are given in the interface description.
 This document gives the function, the arithmetic, the pipeline, the
@@ -621,8 +621,10 @@ Wrapper                Ports
 --------
 
 The plan put the block at about 49,000 standard cells. Three lanes
-synthesize to 44,259 cells, and the routed block of ``route-4`` holds
-45,710, about 7% under that estimate. The first synthesis (``synth-1``) was
+synthesize to 44,259 cells, and the routed block of ``route-4`` held
+45,710, about 7% under that estimate. The delivered block (``eco-6``)
+holds 47,606, since the spare and tie cells add 506 and the larger hold
+margin about 1,300 hold buffers. The first synthesis (``synth-1``) was
 made at two lanes, and the carry-save pixel path that followed it removed
 about 4,000 cells. A fourth lane would add about 4,800 cells and no
 throughput, because the frame-start blend takes ``32 ceil(9 / LANES) + 8``
@@ -751,6 +753,8 @@ Grid                              ``VDD``          ``VSS``          Run
 two-cut stacks
 0.6 um straps every 3.24 um,      0.77%            1.07%            signoff-5
 four-cut stacks
+The same with M8 straps over      0.77%            1.07%            signoff-9
+the logic band
 ================================  ===============  ===============  ==========
 
 The M8 straps are 0.12 um wide and lie on every rail of the logic band,

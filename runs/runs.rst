@@ -65,6 +65,10 @@ signoff-6    ``9f49a5e``         sign-off       +26.6    0          +8.5    \-  
 eco-5        ``ed4e33f``, ECO    GDS            +33.1    0          +8.8    \-        0      6,591      55.0%
              on route-5
 signoff-7    ``8a8e6bb``         sign-off       +33.1    0          +8.8    \-        0      6,591      55.0%
+eco-6        ``4171acb``, ECO    GDS            +28.6    0          +12.3   \-        0      6,592      55.0%
+             on route-5
+signoff-8    ``4171acb``         sign-off       +28.6    0          +12.3   \-        0      6,592      55.0%
+signoff-9    ``f71e435``         sign-off       +28.6    0          +12.3   \-        0      6,592      55.0%
 ===========  ==================  =============  =======  =========  ======  ========  =====  =========  ======
 
 2 Notes
@@ -98,6 +102,6 @@ overflow of ``ir-1`` and ``ir-2`` is that of a global route of the clock
 tree database of ``route-3`` and ``route-4`` with the new grid, in a
 scratch session.
 
-``runs/signoff.csv`` holds the main figures of ``signoff-5``. It is
+``runs/signoff.csv`` holds the main figures of ``signoff-9``. It is
 written by the sign-off command (``signoff run signoff/wuc.toml
 --record``) and committed unchanged.

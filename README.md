@@ -7,11 +7,11 @@ multiplied by a 3x3 color matrix interpolated from four calibration grids
 weighted by the pupil position, scaled back under full scale by a headroom
 limiter, and dithered to 10 bits by Floyd-Steinberg error diffusion. The
 block `wuc` is hardened on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as one flat
-macro of about 45,700 standard cells and eight SRAMs.
+macro of about 47,600 standard cells and eight SRAMs.
 
-![Routed wuc](runs/route-4.png)
+![Routed wuc](runs/eco-6.png)
 
-The picture is the routed block of run `route-4`: the SRAM row along the
+The picture is the routed block of run `eco-6`: the SRAM row along the
 north edge with the map channels between the pairs, the pixel path in the
 southern band from west to east, and the bit-sliced register columns of
 the matrix, limiter and dither in the south.
@@ -19,64 +19,78 @@ the matrix, limiter and dither in the south.
 ## Targets and results
 
 The table gives each target with the measured figure and the run that
-produced it. `route-4`, `signoff-4` and `signoff-5` are one `make signoff`
-of commit `db98ab6` from a clean clone, followed by the recording run of
-the sign-off command on the same database. Later commits change no input
-of the flow.
+produced it. `eco-6`, `signoff-8` and the own scripts are
+one `make signoff` of commit `4171acb`, which started at the ECO stage on
+the flow stages of `route-5`, built from an empty build folder at
+`2cb0eb2` with the same inputs. `signoff-9` is the recording run of the
+sign-off command on the same database at commit `f71e435`, which holds
+the committed hand-off views. Later commits change no input of the flow.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 1.0 GHz at SS with 5% OCV | +23.9 ps (func SS), +5,253 ps (shift SS) | signoff-5 |
-| Hold | SS and FF | +4.3 ps (FF), +29.7 ps (SS) | signoff-5 |
-| Cells | about 49,000 | 45,710 placed (44,259 synthesized at three lanes) | signoff-5 |
+| Clock, setup | 1.0 GHz at SS with 5% OCV | +28.6 ps (func SS), +5,242 ps (shift SS) | signoff-9 |
+| Hold | SS and FF, at least +10 ps at FF for the top | +12.3 ps (FF, both modes), +37.5 ps (SS) | signoff-9 |
+| Cells | about 49,000 | 47,606 placed, with 506 spare and tie cells (44,259 synthesized at three lanes) | signoff-9 |
 | Pixel latency | 14 cycles | 11 cycles | bench `workload` |
 | Line throughput | 1920 cycles a line | 1920 | bench `workload` |
 | Frame-start blend | 216 cycles | 104 | bench `workload` |
-| Starting utilization | 52% | 52.0% (54.4% routed) | route-4 |
-| Outline | about 1.6:1, long side east-west | core 213.948 x 133.920 um, 1.60:1, frozen | route-4 |
-| Insertion, skew | 350 ps, 80 ps | clk 316 ps, 41 ps; pclk 107 ps, 40 ps at SS | route-4 (own check) |
-| SLVT share | at most 35% | 7.0% of logic cells | route-4 (own check) |
-| Slots of the column registers | kept on the routed database | 1,086 of 1,086 | route-4 (own check) |
-| Signal and power layers | M1 to M7, M8 and M9 | signals M2 to M7, straps on M9 | signoff-5 |
-| IR drop | 2% per rail | 0.77% VDD, 1.07% VSS | signoff-5 |
-| DRC, LVS | clean | no DRC class beyond a stock block, LVS passes | signoff-5 |
-| Scan | 8 chains shift | 8 of 8 in the routed netlist | route-4 (own check) |
-| Coverage | 90% of lines and branches | 99.6% and 99.0% | signoff-5 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (one survivor, unreachable) | signoff-5 |
-| Hand-off views | GDS, LEF, SS and FF Liberty, pin order | written and read back | route-4 (`make handoff`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-5 |
+| Starting utilization | 52% | 52.0% (55.0% routed) | eco-6 |
+| Outline | about 1.6:1, long side east-west, die 29,400 to 29,410 um2 | core 213.948 x 133.920 um, 1.598:1, die 29,408 um2 | signoff-9 |
+| Insertion, skew | 350 ps, 80 ps | clk 317.5 ps, 70.7 ps; pclk 102.7 ps, 40.1 ps at SS | eco-6 (own check) |
+| Clock slew | 70 ps on the clock paths | 58.5 ps at SS | eco-6 (own check) |
+| SLVT share | at most 35% | 6.7% of logic cells | eco-6 (own check) |
+| Slots of the column registers | kept on the routed database | 1,086 of 1,086 | eco-6 (own check) |
+| Signal and power layers | M1 to M7, M8 and M9 | signals M2 to M7, straps on M9 and on M8 over the logic band | signoff-9 |
+| IR drop | 2% per rail | 0.77% VDD, 1.07% VSS | signoff-9 |
+| DRC, LVS | clean | no DRC class beyond a stock block, LVS passes | signoff-9 |
+| Scan | 8 chains shift | 8 of 8 in the routed netlist | eco-6 (own check) |
+| Coverage | 90% of lines and branches | 99.6% and 99.0% | signoff-9 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (one survivor, unreachable) | signoff-9 |
+| Hand-off views | GDS, LEF, SS and FF Liberty, pin order | committed under `handoff/`, read back, equal to the rebuilt ones | eco-6, signoff-9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-9 |
 
 ## Status
 
-The block is signed off: `signoff-5` gave SIGNOFF PASS on the database
-and GDS of `route-4`, and the own scripts, the scan shift simulation, the
-four-state check and the hand-off views passed on the same database in
-the same `make signoff`. The pending list is empty. The figures of the
-run are recorded in `runs/signoff.csv`.
+The block is signed off: `signoff-9` gave SIGNOFF PASS on the database
+and GDS of `eco-6`, with the committed hand-off views equal to those of
+the layout, and the own scripts, the scan shift simulation, the
+four-state check and the hand-off read-back passed on the same database.
+The pending list is empty. The figures are recorded in
+`runs/signoff.csv`. Release 1.0 is described in the release notes, and
+its clean-clone run and tag are still to come.
 
 Closed: the specification, interface description and review table
 (`doc/`), the bit-exact reference model and its vectors, the full RTL at
 `LANES = 3`, the self-checking bench (12 runs, every output pixel
 checked, one of them a whole 1920-line frame), coverage and mutants, the
-constraints by mode, the flow through the designed floorplan, pins,
-power grid, bit-sliced columns, scan chains, the designed clock trunk,
-routing and the GDS, and the sign-off of every target.
+constraints by mode with their exception audit, the flow through the
+designed floorplan, pins, power grid on M8 and M9, bit-sliced columns,
+spare cells, scan chains, the designed clock trunk, routing, the ECO
+stage and the GDS, and the hand-off views, committed under `handoff/` and
+compared by every sign-off run.
 
 Open and known limits:
 
+- the release run: `make signoff` of the release commit from a clean
+  clone with an empty build folder has not been run; the closing run
+  reused the flow stages of `route-5`, whose inputs are the same;
+- the ECO stage routes every signal net again around the kept clock
+  wires, since routing only the touched nets stopped on DRT-1231 and did
+  not converge (`eco-2`, `eco-3`); a metal-only change after release
+  needs the incremental route;
 - the SRAM views are typical only and have no layout, so timing through
   them, their power and the drop at them are estimates, and DRC and LVS
   take them as black boxes;
-- hold at FF has 4.3 ps of margin on the map write data; flat timing at
-  the top can read a few ps less than the block alone;
-- no timing ECO is part of the flow, since sign-off finds no violation; a
-  trial on `route-2` left 86 router violations (`eco-1`);
-- the cell count: three lanes synthesize to 44,259 cells and place
-  45,710, 7% under the plan's estimate of 49,000; a fourth lane would add
-  no throughput, so the planned size is corrected to the measured one
-  (specification, section 8.5);
-- the hand-off Liberty views carry no on-chip variation derate
-  (integration notes, section 9).
+- M8 straps cover the logic band only; over the SRAMs and map channels
+  M8 holds the stacks' landings, whose stock-class DRC markers remain;
+- the block's own drop with the top's feed of the integration notes is
+  0.83% and 1.15%, so the top keeps 0.8% of the budget (`ir-3`);
+- `clk` skew at SS is 70.7 ps, within 80 ps but up from 40.8 ps in
+  `route-4`, after the spares changed the placement;
+- an edit of the spare-cell script alone does not rerun placement,
+  since that stamp was kept as it was for the closing run;
+- the hand-off Liberty views carry no on-chip variation derate, and no
+  scan DEF is delivered (integration notes, section 9).
 
 ## Tools
 
@@ -87,7 +101,7 @@ The project needs these installed tools:
 - OpenROAD-flow-scripts (`$FLOW_HOME`) with its asap7 platform, OpenROAD
   and Yosys.
 - Verilator and Icarus Verilog.
-- Python 3 (standard library only).
+- Python 3, with KLayout's Python module (`klayout`) for the hand-off GDS.
 
 ## Use
 
@@ -96,7 +110,9 @@ The project needs these installed tools:
 | `make ci` | the test command: model self-check, vector regeneration, bench with coverage and mutants, four-state check, flow through placement with its checks, and the early sign-off run |
 | `make test` | the bench runs and the four-state check |
 | `make place`, `make route`, `make finish` | the flow up to a stage, each stage rebuilt only when its inputs change |
-| `make signoff` | the whole flow from a clean build to GDS, then `signoff run signoff/wuc.toml` and the project's own scripts |
+| `make signoff` | the whole flow from a clean build to GDS, the ECO stage and the hand-off views, then `signoff run signoff/wuc.toml` and the project's own scripts |
+| `make eco` | the ECO stage on the routed database (hold repair unless `ECO_CHANGE` names another change) |
+| `make handoff`, `make handoff-commit` | the hand-off views, read back, and their copy into `handoff/` with a manifest |
 
 Build products go to `build/`, which can be a link to a cache folder.
 
@@ -104,7 +120,8 @@ Build products go to `build/`, which can be a link to a cache folder.
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface description, design review, verification |
+| `doc/` | specification, interface description, integration notes, release notes, design review, verification |
+| `handoff/` | hand-off views of the released database, with their manifest |
 | `rtl/` | Verilog RTL, one module per file |
 | `tb/` | top-level bench, four-state check, SRAM simulation models |
 | `model/` | bit-exact reference model and the vector generator |
