@@ -58,22 +58,23 @@ IR drop                            0.77% ``VDD``, 1.07% ``VSS``                 
 Power in the workload              50.7 mW, of which the SRAMs 38.6 mW           signoff-9
 DRC, LVS                           no class beyond a stock block, LVS passes     signoff-9
 Coverage, mutants                  99.6% and 99.0%, 29 of 30 and 20 of 20        signoff-9
-Sign-off                           SIGNOFF PASS                                  signoff-9
+Sign-off                           SIGNOFF PASS, also with ``--release``         signoff-10
 =================================  ============================================  ==========
 
 3 Closed and open
 =================
 
 Every target of the requirements is met and signed off on the delivered
-database, with the pending list empty. The hand-off views in ``handoff/``
+database, with the pending list empty. The sign-off command with the
+release bars, ``signoff run signoff/wuc.toml --release``, gave SIGNOFF
+PASS on it with 31 checks passing and the record compared
+(``signoff-10``). The hand-off views in ``handoff/``
 are those of that database, and every sign-off run compares them with
 the views of its own layout.
 
 Open at this point are the following.
 
 - The release run from a clean clone and the tag ``v1.0``.
-- ``signoff run signoff/wuc.toml --release`` has not been run on the
-  delivered database.
 - The ECO stage routes every signal net again around the kept clock
   wires. Routing only the touched nets, as a metal-only change after
   release needs, stopped on DRT-1231 and did not converge (``eco-2``,

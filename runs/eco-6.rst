@@ -35,7 +35,12 @@ clock tree. The final report gave the hold below at FF in both modes::
 
 The hand-off views of this database were committed under ``handoff/``,
 and the sign-off command was run again with ``--record`` on the same
-database from commit ``f71e435``, which holds them (``signoff-9``).
+database from commit ``f71e435``, which holds them (``signoff-9``), and
+then with ``--release`` against that record (``signoff-10``)::
+
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS wuc: 31 passed; not applicable: antenna, levels, faults
 
 2 Results
 =========

@@ -69,6 +69,7 @@ eco-6        ``4171acb``, ECO    GDS            +28.6    0          +12.3   \-  
              on route-5
 signoff-8    ``4171acb``         sign-off       +28.6    0          +12.3   \-        0      6,592      55.0%
 signoff-9    ``f71e435``         sign-off       +28.6    0          +12.3   \-        0      6,592      55.0%
+signoff-10   ``f71e435``         sign-off       +28.6    0          +12.3   \-        0      6,592      55.0%
 ===========  ==================  =============  =======  =========  ======  ========  =====  =========  ======
 
 2 Notes

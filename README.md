@@ -24,7 +24,9 @@ one `make signoff` of commit `4171acb`, which started at the ECO stage on
 the flow stages of `route-5`, built from an empty build folder at
 `2cb0eb2` with the same inputs. `signoff-9` is the recording run of the
 sign-off command on the same database at commit `f71e435`, which holds
-the committed hand-off views. Later commits change no input of the flow.
+the committed hand-off views, and `signoff-10` the run with the release
+bars on the same database and record. Later commits change no input of
+the flow.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,7 +49,7 @@ the committed hand-off views. Later commits change no input of the flow.
 | Coverage | 90% of lines and branches | 99.6% and 99.0% | signoff-9 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (one survivor, unreachable) | signoff-9 |
 | Hand-off views | GDS, LEF, SS and FF Liberty, pin order | committed under `handoff/`, read back, equal to the rebuilt ones | eco-6, signoff-9 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with the release bars (`--release`) | signoff-9, signoff-10 |
 
 ## Status
 
