@@ -51,7 +51,7 @@ $(eval $(call flow_stamp,synth,cat $(FLOW_RTL) $(FLOW_SDC) $(wildcard $(dir $(FL
     $(call flow_section,Design) ; $(call flow_section,Synthesis) ; echo '$(FLOW_OPTS)'))
 $(eval $(call flow_stamp,floorplan,cat flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
     flow/keepouts.tcl flow/pdn.tcl flow/columns.tcl ; $(call flow_section,Floorplan) ; $(call flow_section,Routing)))
-$(eval $(call flow_stamp,place,cat flow/scan_stitch.tcl flow/placed.tcl ; $(call flow_section,Placement)))
+$(eval $(call flow_stamp,place,cat flow/scan_stitch.tcl flow/spares.tcl flow/placed.tcl ; $(call flow_section,Placement)))
 $(eval $(call flow_stamp,cts,cat $(wildcard flow/clock*.tcl) flow/timing_report.tcl ; $(call flow_section,Clock)))
 $(eval $(call flow_stamp,route,cat $(wildcard flow/route*.tcl) /dev/null ; $(call flow_section,Routing)))
 $(eval $(call flow_stamp,finish,cat $(wildcard flow/finish*.tcl) constraints/func.sdc constraints/shift.sdc ; $(call flow_section,Finishing)))

@@ -89,8 +89,6 @@ Open and known limits:
   0.83% and 1.15%, so the top keeps 0.8% of the budget (`ir-3`);
 - `clk` skew at SS is 70.7 ps, within 80 ps but up from 40.8 ps in
   `route-4`, after the spares changed the placement;
-- an edit of the spare-cell script alone does not rerun placement,
-  since that stamp was kept as it was for the closing run;
 - the hand-off Liberty views carry no on-chip variation derate, and no
   scan DEF is delivered (integration notes, section 9).
 
