@@ -12,6 +12,7 @@ foreach file $::env(SLOW_LIB_FILES) {
     read_liberty $file
 }
 read_db $::env(HANDOFF_DB)
+source [file join [file dirname [file normalize [info script]]] handoff_names.tcl]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -97,3 +98,24 @@ close $csv
 # itself and names no pin inside the block.
 read_sdc constraints/func.sdc
 write_sdc -no_timestamp $output/wuc.sdc
+
+# OpenSTA writes the SRAMs' derates in an order that changes from session
+# to session (release-1). Each run of consecutive set_timing_derate lines
+# is sorted, which changes nothing, since each names other objects.
+set channel [open $output/wuc.sdc r]
+set lines [split [read $channel] "\n"]
+close $channel
+set ordered {}
+set run {}
+foreach line $lines {
+    if {[string match "set_timing_derate *" $line]} {
+        lappend run $line
+        continue
+    }
+    lappend ordered {*}[lsort $run] $line
+    set run {}
+}
+lappend ordered {*}[lsort $run]
+set channel [open $output/wuc.sdc w]
+puts -nonewline $channel [join $ordered "\n"]
+close $channel

@@ -7,6 +7,7 @@ set corner $::env(HANDOFF_CORNER)
 set source $::env(HANDOFF_DB)
 
 read_db $source
+source [file join [file dirname [file normalize [info script]]] handoff_names.tcl]
 set block [ord::get_db_block]
 
 # Extraction reads the detailed routing, which an earlier database lacks

@@ -17,6 +17,7 @@ foreach file $::env($libraries) {
     read_liberty $file
 }
 read_db $source
+source [file join [file dirname [file normalize [info script]]] handoff_names.tcl]
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------

@@ -64,9 +64,11 @@ handoff_openroad = . $(HANDOFF_DIR)/platform.env && openroad -no_init -no_splash
 # GDS
 # ---------------------------------------------------------------------------
 # Written again without time stamps, so that the same layout always gives
-# the same bytes
+# the same bytes. The net names in its properties and texts lose their
+# source file's path by the rule of flow/handoff_names.tcl, so that two
+# checkouts give the same view (release-1).
 define handoff_gds_copy
-import sys
+import re, sys
 import klayout.db as db
 
 layout = db.Layout()
@@ -74,10 +76,39 @@ layout.read(sys.argv[1])
 options = db.SaveLayoutOptions()
 options.gds2_write_timestamps = False
 layout.write(sys.argv[2], options)
+
+# GDS records: 2-byte length, record type, data type, then the data. Strings
+# (PROPVALUE 0x2C and STRING 0x19, data type 6) are padded to an even length.
+path = re.compile(rb"\$$func\$$[^$$:\s]*/")
+data = open(sys.argv[2], "rb").read()
+out = bytearray()
+renamed = 0
+place = 0
+while place < len(data):
+    length = int.from_bytes(data[place:place + 2], "big")
+    if length < 4:
+        sys.exit("GDS record of length %d at byte %d" % (length, place))
+    kind, datatype = data[place + 2], data[place + 3]
+    body = data[place + 4:place + length]
+    if kind in (0x2C, 0x19) and datatype == 6:
+        text = body.rstrip(b"\0")
+        path_free = path.sub(b"$$func$$", text)
+        if path_free != text:
+            renamed += 1
+            body = path_free + b"\0" * (len(path_free) % 2)
+    out += (len(body) + 4).to_bytes(2, "big") + bytes([kind, datatype]) + body
+    place += length
+    if kind == 0x04:
+        out += data[place:]
+        break
+else:
+    sys.exit("GDS without ENDLIB")
+open(sys.argv[2], "wb").write(out)
+print("handoff: %d GDS strings given without their source file's path" % renamed)
 endef
 export handoff_gds_copy
 
-$(HANDOFF_DIR)/wuc.gds: $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).gds $(handoff_input)
+$(HANDOFF_DIR)/wuc.gds: $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).gds $(handoff_input) mk/handoff.mk
 	@mkdir -p $(@D)
 	python3 -c "$$handoff_gds_copy" $< $@
 
@@ -87,7 +118,7 @@ $(HANDOFF_DIR)/%.gz: $(HANDOFF_DIR)/%
 # ---------------------------------------------------------------------------
 # LEF abstract, netlist, pin order and integration SDC
 # ---------------------------------------------------------------------------
-$(handoff_abstract) &: $(handoff_input) $(HANDOFF_DIR)/platform.env flow/handoff_abstract.tcl \
+$(handoff_abstract) &: $(handoff_input) $(HANDOFF_DIR)/platform.env flow/handoff_abstract.tcl flow/handoff_names.tcl \
                        constraints/func.sdc constraints/wuc_common.tcl
 	@$(call handoff_run,$(handoff_openroad) flow/handoff_abstract.tcl,,abstract)
 	@echo "handoff: $(handoff_abstract)"
@@ -95,11 +126,11 @@ $(handoff_abstract) &: $(handoff_input) $(HANDOFF_DIR)/platform.env flow/handoff
 # ---------------------------------------------------------------------------
 # Parasitics and timing views, one corner a session
 # ---------------------------------------------------------------------------
-$(HANDOFF_DIR)/wuc_%.spef: $(handoff_input) $(HANDOFF_DIR)/platform.env flow/handoff_spef.tcl
+$(HANDOFF_DIR)/wuc_%.spef: $(handoff_input) $(HANDOFF_DIR)/platform.env flow/handoff_spef.tcl flow/handoff_names.tcl
 	@$(call handoff_run,$(handoff_openroad) flow/handoff_spef.tcl,HANDOFF_CORNER=$*,spef_$*)
 	@echo "handoff: $@"
 
-$(HANDOFF_DIR)/wuc_%.lib: $(handoff_input) $(HANDOFF_DIR)/platform.env flow/handoff_timing.tcl \
+$(HANDOFF_DIR)/wuc_%.lib: $(handoff_input) $(HANDOFF_DIR)/platform.env flow/handoff_timing.tcl flow/handoff_names.tcl \
                           constraints/handoff.sdc constraints/func.sdc constraints/wuc_common.tcl \
                           $(if $(handoff_routed),$(HANDOFF_DIR)/wuc_%.spef)
 	@$(call handoff_run,$(handoff_openroad) flow/handoff_timing.tcl,HANDOFF_CORNER=$*,timing_$*)
