@@ -10,6 +10,10 @@ all: test
 ci:
 	bash scripts/ci.sh
 
+# The flow's installation, read by the bench's cell models and by the flow.
+# Set before the includes, since some of them expand it when read.
+FLOW_HOME ?= /opt/orfs/flow
+
 -include mk/bench.mk
 -include mk/flow.mk
 -include mk/eco.mk

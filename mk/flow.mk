@@ -3,7 +3,6 @@
 # Physical design targets of wuc on ORFS
 # ===========================================================================
 
-FLOW_HOME    ?= /opt/orfs/flow
 FLOW_CONFIG  := $(abspath flow/config.mk)
 FLOW_WORK    := $(abspath build/flow)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/wuc/base

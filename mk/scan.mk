@@ -3,7 +3,6 @@
 # Scan shift simulation of the stitched netlist
 # ===========================================================================
 
-FLOW_HOME    ?= /opt/orfs/flow
 SCAN_DIR     := build/scan
 SCAN_BASE    := build/flow/results/asap7/wuc/base
 SCAN_RESULTS := build/flow/results/asap7/wuc/eco
