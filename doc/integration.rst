@@ -295,6 +295,14 @@ The driving cells are left out of the timing views because
 every arc. The clocks in ``wuc.sdc`` are ideal, so its
 budgets name no pin inside the block.
 
+Synthesis names the result nets of a Verilog function after its source
+file with the file's absolute path. The views give those 772 nets under
+the file name alone (``compress$func$wuc_blend_lane.v:68$16668`` and so
+on) in the netlist, both SPEF files and the GDS's net properties, so
+that every clone builds the same views (``release-1``). The flow's own
+database and netlist keep the names as synthesis wrote them. The
+derates in ``wuc.sdc`` are written in a fixed order.
+
 Each view is read back before hand-off, as listed below. A view that
 cannot be read, or a check that cannot run, fails ``make handoff``.
 

@@ -12,14 +12,18 @@ Sumbawa-WUC Release Notes, 1.0
 
 Release 1.0 delivers the block ``wuc``, the waveguide uniformity
 compensator of one eye, as a hard macro on ASAP7 closed at 1.0 GHz at the
-SS corner (0.63 V, 100 C). Its figures come from run ``eco-6``, one
-``make signoff`` of commit ``4171acb``, and from the sign-off run
-``signoff-9`` on the same database. That ``make signoff`` started
-at the ECO stage on the flow stages of ``route-5``, which were built from
-an empty build folder at ``2cb0eb2`` with the same inputs. The release
-run, a ``make signoff`` of the release commit from a clean clone, and
-the tag ``v1.0`` follow it, and their figures must equal these within
-sign-off's 2%.
+SS corner (0.63 V, 100 C). Its figures come from the release run
+``release-1``, one ``make signoff`` of commit ``5e962dc`` in a clean clone
+with an empty build folder and an empty ``HOME``. That run built the
+layout of ``eco-6`` again bit for bit and gave every figure of the
+record unchanged. It also found two faults of the build, which were
+fixed: the hand-off views carried the checkout's folder in 772 net names,
+and the four-state check needed ``FLOW_HOME`` from the environment. In
+the same clone at commit ``1d5e583``, which holds both fixes and the
+views built again, ``make signoff`` gave SIGNOFF PASS (``signoff-11``),
+and so did the sign-off command with the release bars (``signoff-12``).
+The tag ``v1.0`` is on the commit that records these runs; from
+``1d5e583`` on it changes only the documentation and the run records.
 
 The release holds the following.
 
@@ -46,35 +50,38 @@ The main figures of the release are given below.
 =================================  ============================================  ==========
 Figure                             Value                                         Run
 =================================  ============================================  ==========
-Setup at SS, func and shift        +28.6 ps and +5,242 ps                        signoff-9
-Hold at FF, both modes             +12.3 ps                                      signoff-9
-Hold at SS                         +37.5 ps                                      signoff-9
-Cells, placed and synthesized      47,606 and 44,259                             signoff-9
-Die                                216.108 um x 136.080 um, 29,408 um2           signoff-9
-Utilization, start and routed      52.0% and 55.0%                               eco-6
-Insertion and skew at SS           ``clk`` 317.5 ps, 70.7 ps; ``pclk`` 102.7     eco-6
+Setup at SS, func and shift        +28.6 ps and +5,242 ps                        signoff-11
+Hold at FF, both modes             +12.3 ps                                      signoff-11
+Hold at SS                         +37.5 ps                                      signoff-11
+Cells, placed and synthesized      47,606 and 44,259                             signoff-11
+Die                                216.108 um x 136.080 um, 29,408 um2           signoff-11
+Utilization, start and routed      52.0% and 55.0%                               release-1
+Insertion and skew at SS           ``clk`` 317.5 ps, 70.7 ps; ``pclk`` 102.7     release-1
                                    ps, 40.1 ps
-IR drop                            0.77% ``VDD``, 1.07% ``VSS``                  signoff-9
-Power in the workload              50.7 mW, of which the SRAMs 38.6 mW           signoff-9
-DRC, LVS                           no class beyond a stock block, LVS passes     signoff-9
-Coverage, mutants                  99.6% and 99.0%, 29 of 30 and 20 of 20        signoff-9
-Sign-off                           SIGNOFF PASS, also with ``--release``         signoff-10
+IR drop                            0.77% ``VDD``, 1.07% ``VSS``                  signoff-11
+Power in the workload              50.7 mW, of which the SRAMs 38.6 mW           signoff-11
+DRC, LVS                           no class beyond a stock block, LVS passes     signoff-11
+Coverage, mutants                  99.6% and 99.0%, 29 of 30 and 20 of 20        signoff-11
+Sign-off                           SIGNOFF PASS, also with ``--release``         signoff-11, -12
 =================================  ============================================  ==========
 
 3 Closed and open
 =================
 
 Every target of the requirements is met and signed off on the delivered
-database, with the pending list empty. The sign-off command with the
-release bars, ``signoff run signoff/wuc.toml --release``, gave SIGNOFF
-PASS on it with 31 checks passing and the record compared
-(``signoff-10``). The hand-off views in ``handoff/``
-are those of that database, and every sign-off run compares them with
-the views of its own layout.
+database, with the pending list empty. ``make signoff`` in the release
+clone gave SIGNOFF PASS (``signoff-11``), and the sign-off command with
+the release bars, ``signoff run signoff/wuc.toml --release``, gave SIGNOFF
+PASS with the record compared (``signoff-12``). The hand-off views in
+``handoff/`` are those of ``release-1``. They name no folder of the
+checkout, so the same views come out of any clone, and every sign-off
+run compares them with the views of its own layout. The figures of
+``release-1`` equal those of ``eco-6``, which the README and
+``runs/signoff.csv`` held before it, in every digit that the record
+keeps.
 
-Open at this point are the following.
+Open at this point is the following.
 
-- The release run from a clean clone and the tag ``v1.0``.
 - The ECO stage routes every signal net again around the kept clock
   wires. Routing only the touched nets, as a metal-only change after
   release needs, stopped on DRT-1231 and did not converge (``eco-2``,
@@ -94,6 +101,10 @@ Open at this point are the following.
 - M8 carries straps over the logic band only. Over the SRAMs and the map
   channels it holds the via stacks' landings, whose stock-class DRC
   markers remain.
+- The views give 772 result nets of Verilog functions under their
+  source file's name without its folder, so that every clone builds the
+  same views; the flow's own database and netlist keep the synthesized
+  names (integration notes, section 6).
 - No scan DEF or chain order file is delivered. The chains are traced in
   the netlist.
 - The block holds about 45,700 standard cells, under the plan's estimate
@@ -105,10 +116,10 @@ Open at this point are the following.
 
 Every result is rebuilt from a clean clone with ``make signoff``, which
 runs the flow, the ECO stage and the hand-off, then the sign-off command
-and the project's own checks. It needs the tools listed in the README.
-The flow is pinned at 8 threads, so that a rebuild repeats the layout
-exactly. The flow to GDS took 77 minutes on this
-machine (15 cores, 47 GB), detailed routing 49 of them at up to 19 GB,
-the ECO stage 57 minutes with its own routing, the hand-off 10 minutes,
-the sign-off run 17 to 22 minutes and the own scripts about 15 minutes,
-about three hours in all.
+and the project's own checks. It needs the tools listed in the README
+and no setting in the environment. The flow is pinned at 8 threads, so
+that a rebuild repeats the layout exactly, as ``release-1`` did. On this
+machine (15 cores, 47 GB) it took 156 minutes: the flow to GDS 69,
+detailed routing 46 of them, the ECO stage 61 with its own routing, the
+hand-off 7, the sign-off run 14 and the own scripts, scan shift and
+four-state check 5. The largest session peaked at 21 GB.

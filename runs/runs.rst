@@ -70,6 +70,12 @@ eco-6        ``4171acb``, ECO    GDS            +28.6    0          +12.3   \-  
 signoff-8    ``4171acb``         sign-off       +28.6    0          +12.3   \-        0      6,592      55.0%
 signoff-9    ``f71e435``         sign-off       +28.6    0          +12.3   \-        0      6,592      55.0%
 signoff-10   ``f71e435``         sign-off       +28.6    0          +12.3   \-        0      6,592      55.0%
+release-1    ``5e962dc``, clean  sign-off       +28.6    0          +12.3   0         0      6,592      55.0%
+             clone
+signoff-11   ``1d5e583``, clone  sign-off       +28.6    0          +12.3   \-        0      6,592      55.0%
+             of release-1
+signoff-12   ``1d5e583``, clone  sign-off       +28.6    0          +12.3   \-        0      6,592      55.0%
+             of release-1
 ===========  ==================  =============  =======  =========  ======  ========  =====  =========  ======
 
 2 Notes
@@ -102,6 +108,12 @@ a database, and ``eco-3`` was stopped during its third attempt. The
 overflow of ``ir-1`` and ``ir-2`` is that of a global route of the clock
 tree database of ``route-3`` and ``route-4`` with the new grid, in a
 scratch session.
+
+``release-1`` is the release run, the flow and the ECO stage from an
+empty build folder in a clean clone, and ``signoff-11`` and
+``signoff-12`` the sign-off runs on its database after the hand-off was
+made free of the checkout's path (record ``release-1``). Its sign-off run
+failed only ``rebuilt``. Its overflow is that of its own global route.
 
 ``runs/signoff.csv`` holds the main figures of ``signoff-9``. It is
 written by the sign-off command (``signoff run signoff/wuc.toml

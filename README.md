@@ -11,55 +11,57 @@ macro of about 47,600 standard cells and eight SRAMs.
 
 ![Routed wuc](runs/eco-6.png)
 
-The picture is the routed block of run `eco-6`: the SRAM row along the
-north edge with the map channels between the pairs, the pixel path in the
-southern band from west to east, and the bit-sliced register columns of
-the matrix, limiter and dither in the south.
+The picture is the routed block of run `eco-6`, which the release run
+`release-1` built again bit for bit: the SRAM row along the north edge
+with the map channels between the pairs, the pixel path in the southern
+band from west to east, and the bit-sliced register columns of the
+matrix, limiter and dither in the south.
 
 ## Targets and results
 
 The table gives each target with the measured figure and the run that
-produced it. `eco-6`, `signoff-8` and the own scripts are
-one `make signoff` of commit `4171acb`, which started at the ECO stage on
-the flow stages of `route-5`, built from an empty build folder at
-`2cb0eb2` with the same inputs. `signoff-9` is the recording run of the
-sign-off command on the same database at commit `f71e435`, which holds
-the committed hand-off views, and `signoff-10` the run with the release
-bars on the same database and record. Later commits change no input of
-the flow.
+produced it. `release-1` is the release run: one `make signoff` of commit
+`5e962dc` in a clean clone with an empty build folder and an empty
+`HOME`. It built the layout of `eco-6` again bit for bit and gave every
+recorded figure unchanged. `signoff-11` is `make signoff` again in that
+clone at commit `1d5e583`, after its two findings were fixed, and
+`signoff-12` the run with the release bars on the same database. Later
+commits change only documentation and run records, or are listed in the
+Status section.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 1.0 GHz at SS with 5% OCV | +28.6 ps (func SS), +5,242 ps (shift SS) | signoff-9 |
-| Hold | SS and FF, at least +10 ps at FF for the top | +12.3 ps (FF, both modes), +37.5 ps (SS) | signoff-9 |
-| Cells | about 49,000 | 47,606 placed, with 506 spare and tie cells (44,259 synthesized at three lanes) | signoff-9 |
+| Clock, setup | 1.0 GHz at SS with 5% OCV | +28.6 ps (func SS), +5,242 ps (shift SS) | signoff-11 |
+| Hold | SS and FF, at least +10 ps at FF for the top | +12.3 ps (FF, both modes), +37.5 ps (SS) | signoff-11 |
+| Cells | about 49,000 | 47,606 placed, with 506 spare and tie cells (44,259 synthesized at three lanes) | signoff-11 |
 | Pixel latency | 14 cycles | 11 cycles | bench `workload` |
 | Line throughput | 1920 cycles a line | 1920 | bench `workload` |
 | Frame-start blend | 216 cycles | 104 | bench `workload` |
-| Starting utilization | 52% | 52.0% (55.0% routed) | eco-6 |
-| Outline | about 1.6:1, long side east-west, die 29,400 to 29,410 um2 | core 213.948 x 133.920 um, 1.598:1, die 29,408 um2 | signoff-9 |
-| Insertion, skew | 350 ps, 80 ps | clk 317.5 ps, 70.7 ps; pclk 102.7 ps, 40.1 ps at SS | eco-6 (own check) |
-| Clock slew | 70 ps on the clock paths | 58.5 ps at SS | eco-6 (own check) |
-| SLVT share | at most 35% | 6.7% of logic cells | eco-6 (own check) |
-| Slots of the column registers | kept on the routed database | 1,086 of 1,086 | eco-6 (own check) |
-| Signal and power layers | M1 to M7, M8 and M9 | signals M2 to M7, straps on M9 and on M8 over the logic band | signoff-9 |
-| IR drop | 2% per rail | 0.77% VDD, 1.07% VSS | signoff-9 |
-| DRC, LVS | clean | no DRC class beyond a stock block, LVS passes | signoff-9 |
-| Scan | 8 chains shift | 8 of 8 in the routed netlist | eco-6 (own check) |
-| Coverage | 90% of lines and branches | 99.6% and 99.0% | signoff-9 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (one survivor, unreachable) | signoff-9 |
-| Hand-off views | GDS, LEF, SS and FF Liberty, pin order | committed under `handoff/`, read back, equal to the rebuilt ones | eco-6, signoff-9 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with the release bars (`--release`) | signoff-9, signoff-10 |
+| Starting utilization | 52% | 52.0% (55.0% routed) | release-1 |
+| Outline | about 1.6:1, long side east-west, die 29,400 to 29,410 um2 | core 213.948 x 133.920 um, 1.598:1, die 29,408 um2 | signoff-11 |
+| Insertion, skew | 350 ps, 80 ps | clk 317.5 ps, 70.7 ps; pclk 102.7 ps, 40.1 ps at SS | release-1 (own check) |
+| Clock slew | 70 ps on the clock paths | 58.5 ps at SS | release-1 (own check) |
+| SLVT share | at most 35% | 6.7% of logic cells | release-1 (own check) |
+| Slots of the column registers | kept on the routed database | 1,086 of 1,086 | release-1 (own check) |
+| Signal and power layers | M1 to M7, M8 and M9 | signals M2 to M7, straps on M9 and on M8 over the logic band | signoff-11 |
+| IR drop | 2% per rail | 0.77% VDD, 1.07% VSS | signoff-11 |
+| DRC, LVS | clean | no DRC class beyond a stock block, LVS passes | signoff-11 |
+| Scan | 8 chains shift | 8 of 8 in the routed netlist | release-1 (own check) |
+| Coverage | 90% of lines and branches | 99.6% and 99.0% | signoff-11 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (one survivor, unreachable) | signoff-11 |
+| Hand-off views | GDS, LEF, SS and FF Liberty, pin order | committed under `handoff/` from `release-1`, read back, equal to the rebuilt ones in any clone | release-1, signoff-11 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with the release bars (`--release`) | signoff-11, signoff-12 |
 
 ## Status
 
-The block is signed off: `signoff-9` gave SIGNOFF PASS on the database
-and GDS of `eco-6`, with the committed hand-off views equal to those of
-the layout, and the own scripts, the scan shift simulation, the
-four-state check and the hand-off read-back passed on the same database.
-The pending list is empty. The figures are recorded in
-`runs/signoff.csv`. Release 1.0 is described in the release notes, and
-its clean-clone run and tag are still to come.
+The block is signed off and released as 1.0, tagged `v1.0`.
+`signoff-11` gave SIGNOFF PASS on the database and GDS of the release
+run, with the committed hand-off views equal to those of the layout, and
+the own scripts, the scan shift simulation, the four-state check and the
+hand-off read-back passed on the same database; `signoff-12` passed with
+the release bars. The pending list is empty. The figures are recorded in
+`runs/signoff.csv` (written by `signoff-9` on `eco-6`, and equal in the
+release run). The release notes describe the release and its rebuild.
 
 Closed: the specification, interface description and review table
 (`doc/`), the bit-exact reference model and its vectors, the full RTL at
@@ -73,9 +75,6 @@ compared by every sign-off run.
 
 Open and known limits:
 
-- the release run: `make signoff` of the release commit from a clean
-  clone with an empty build folder has not been run; the closing run
-  reused the flow stages of `route-5`, whose inputs are the same;
 - the ECO stage routes every signal net again around the kept clock
   wires, since routing only the touched nets stopped on DRT-1231 and did
   not converge (`eco-2`, `eco-3`); a metal-only change after release
