@@ -446,3 +446,16 @@ that was then discarded, and failed there. The trials are listed below.
    * - hand-off read-back checks
      - a corrupted LEF, pin order, SDC and SPEF, and the SS view given as FF
      - the matching check fails
+
+The result lines, verdict, settings, library and parasitic reading and
+session runner that the checks share stand in ``scripts/check_common.tcl``,
+and the net tracing of the floorplan check and the scan chain extraction in
+``scripts/net_trace.tcl``. After they were moved there, every own check
+was run again on the database of ``eco-6``: the result lines of the clock,
+SLVT, slot, outline and exception checks and of the three hand-off
+read-back checks equal those of ``eco-6`` line by line apart from the
+database's folder; the floorplan and flow checks on its placed database
+and ``make scan-sim`` pass. The bad inputs were run again: a skew limit of
+0.3 ps, the patched functional SDC, a missing database for the SLVT, slot
+and outline checks, and a truncated LEF, the SS view given as FF and a
+missing FF SPEF for the hand-off checks. Each failed.

@@ -8,13 +8,7 @@
 
 set results $::env(FLOW_RESULTS)
 set logs    $::env(FLOW_LOGS)
-set failures 0
-
-proc result {name ok detail} {
-    global failures
-    if {!$ok} { incr failures }
-    puts [format "%-4s %-26s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
-}
+source [file join [file dirname [file normalize [info script]]] .. scripts check_common.tcl]
 
 proc read_text {file} {
     set channel [open $file]

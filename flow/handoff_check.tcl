@@ -6,42 +6,18 @@
 # missing or unreadable view fails.
 
 set output   $::env(HANDOFF_DIR)
-set failures 0
-
-proc result {name ok detail} {
-    global failures
-    if {!$ok} { incr failures }
-    puts [format "%-4s %-28s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
-    flush stdout
-}
-
-proc finish {} {
-    global failures
-    if {$failures > 0} {
-        puts "CHECK_HANDOFF FAIL"
-        exit 1
-    }
-    puts "CHECK_HANDOFF PASS"
-    exit 0
-}
+source [file join [file dirname [file normalize [info script]]] .. scripts check_common.tcl]
 
 proc microns {value dbu} {
     return [format %.3f [expr {$value / double($dbu)}]]
 }
 
-foreach file [list $::env(HANDOFF_DB) $output/wuc.lef $output/wuc_pins.csv $output/wuc.v $output/wuc.sdc] {
-    if {![file readable $file]} {
-        result inputs 0 "$file is missing"
-        finish
-    }
-}
+require_inputs CHECK_HANDOFF [list $::env(HANDOFF_DB) $output/wuc.lef $output/wuc_pins.csv $output/wuc.v $output/wuc.sdc]
 
 # ---------------------------------------------------------------------------
 # Source database
 # ---------------------------------------------------------------------------
-set source_db [odb::dbDatabase_create]
-odb::read_db $source_db $::env(HANDOFF_DB)
-set source     [[$source_db getChip] getBlock]
+set source     [read_block $::env(HANDOFF_DB)]
 set source_dbu [$source getDbUnitsPerMicron]
 set die        [$source getDieArea]
 
@@ -56,26 +32,19 @@ foreach bterm [$source getBTerms] {
     }
     dict set signals [$bterm getName] $shape
 }
-puts [format "%-4s %-28s %s" note source "$::env(HANDOFF_DB), [dict size $signals] signal pins"]
+note source "$::env(HANDOFF_DB), [dict size $signals] signal pins"
 
 # ---------------------------------------------------------------------------
 # LEF abstract
 # ---------------------------------------------------------------------------
 # The slow libraries serve the netlist and SDC below
-foreach file $::env(SLOW_LIB_FILES) {
-    read_liberty $file
-}
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-    read_lef $lef
-}
+read_platform_views
 read_lef $output/wuc.lef
 
 set master [[ord::get_db] findMaster wuc]
 if {$master eq "NULL"} {
     result "LEF macro" 0 "no macro wuc in $output/wuc.lef"
-    finish
+    finish CHECK_HANDOFF
 }
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
@@ -206,7 +175,7 @@ foreach inst [$source getInsts] {
 
 if {[catch {read_verilog $output/wuc.v; link_design wuc} message]} {
     result "netlist link" 0 $message
-    finish
+    finish CHECK_HANDOFF
 }
 set block [ord::get_db_block]
 set instances [llength [$block getInsts]]
@@ -224,7 +193,7 @@ result "netlist link" [expr {$instances == $expected && $ports == [dict size $si
 # so the periods must read back as 1000 and 5000.
 if {[catch {read_sdc $output/wuc.sdc} message]} {
     result "SDC read" 0 $message
-    finish
+    finish CHECK_HANDOFF
 }
 set periods {}
 foreach clock [all_clocks] {
@@ -233,4 +202,4 @@ foreach clock [all_clocks] {
 result "SDC clocks" [expr {[lsort -stride 2 $periods] eq {clk 1000.0 pclk 5000.0}}] \
     "[lsort -stride 2 $periods] in [sta::unit_scale_abbreviation time]s"
 
-finish
+finish CHECK_HANDOFF

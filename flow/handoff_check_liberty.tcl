@@ -5,31 +5,9 @@
 # The pin order file gives the signal pins that each view must carry.
 
 set output   $::env(HANDOFF_DIR)
-set failures 0
+source [file join [file dirname [file normalize [info script]]] .. scripts check_common.tcl]
 
-proc result {name ok detail} {
-    global failures
-    if {!$ok} { incr failures }
-    puts [format "%-4s %-28s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
-    flush stdout
-}
-
-proc finish {} {
-    global failures
-    if {$failures > 0} {
-        puts "CHECK_LIBERTY FAIL"
-        exit 1
-    }
-    puts "CHECK_LIBERTY PASS"
-    exit 0
-}
-
-foreach file [list $output/wuc_pins.csv $output/wuc_ss.lib $output/wuc_ff.lib] {
-    if {![file readable $file]} {
-        result inputs 0 "$file is missing"
-        finish
-    }
-}
+require_inputs CHECK_LIBERTY [list $output/wuc_pins.csv $output/wuc_ss.lib $output/wuc_ff.lib]
 
 # ---------------------------------------------------------------------------
 # Signal pins
@@ -65,7 +43,7 @@ foreach corner {ss ff} {
     set cell [get_lib_cells -quiet wuc_$corner/wuc]
     if {$cell eq ""} {
         result "$corner cell" 0 "no cell wuc in library wuc_$corner"
-        finish
+        finish CHECK_LIBERTY
     }
 
     set pins {}
@@ -145,4 +123,4 @@ foreach {port output} {pixel m_axis_tvalid apb apb_pready} {
     result "clock to $output" [expr {$fast < $slow}] [format "%.1f ps at ss, %.1f ps at ff" $slow $fast]
 }
 
-finish
+finish CHECK_LIBERTY

@@ -4,44 +4,15 @@
 # ===========================================================================
 
 set output   $::env(HANDOFF_DIR)
-set failures 0
-
-proc result {name ok detail} {
-    global failures
-    if {!$ok} { incr failures }
-    puts [format "%-4s %-28s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
-    flush stdout
-}
-
-proc finish {} {
-    global failures
-    if {$failures > 0} {
-        puts "CHECK_SPEF FAIL"
-        exit 1
-    }
-    puts "CHECK_SPEF PASS"
-    exit 0
-}
+source [file join [file dirname [file normalize [info script]]] .. scripts check_common.tcl]
 
 set corners {ss ff}
-foreach file [list $output/wuc.v $output/wuc_ss.spef $output/wuc_ff.spef] {
-    if {![file readable $file]} {
-        result inputs 0 "$file is missing"
-        finish
-    }
-}
+require_inputs CHECK_SPEF [list $output/wuc.v $output/wuc_ss.spef $output/wuc_ff.spef]
 
 # ---------------------------------------------------------------------------
 # Netlist
 # ---------------------------------------------------------------------------
-foreach file $::env(SLOW_LIB_FILES) {
-    read_liberty $file
-}
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-    read_lef $lef
-}
+read_platform_views
 read_verilog $output/wuc.v
 link_design wuc
 
@@ -74,4 +45,4 @@ foreach corner $corners {
         "[llength [get_nets *]] nets, $open_outputs open outputs unannotated[expr {[llength $missing] ? ", missing: [lrange $missing 0 4]" : ""}]"
 }
 
-finish
+finish CHECK_SPEF

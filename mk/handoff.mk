@@ -147,13 +147,13 @@ handoff_check = mkdir -p $(HANDOFF_LOGS) && export HANDOFF_DB=$(HANDOFF_DB) HAND
       cat $@.new ; grep -qE '^CHECK_[A-Z]+ PASS$$' $@.new ; } \
     && mv $@.new $@ || { echo "handoff: $(2) failed ($(HANDOFF_LOGS)/$(2).log)"; exit 1; }
 
-$(HANDOFF_LOGS)/abstract.rpt: $(handoff_abstract) $(handoff_input) flow/handoff_check.tcl
+$(HANDOFF_LOGS)/abstract.rpt: $(handoff_abstract) $(handoff_input) flow/handoff_check.tcl scripts/check_common.tcl
 	@$(call handoff_check,$(handoff_openroad) flow/handoff_check.tcl,check_abstract)
 
-$(HANDOFF_LOGS)/liberty.rpt: $(handoff_liberty) $(HANDOFF_DIR)/wuc_pins.csv flow/handoff_check_liberty.tcl
+$(HANDOFF_LOGS)/liberty.rpt: $(handoff_liberty) $(HANDOFF_DIR)/wuc_pins.csv flow/handoff_check_liberty.tcl scripts/check_common.tcl
 	@$(call handoff_check,sta -no_init -no_splash -exit flow/handoff_check_liberty.tcl,check_liberty)
 
-$(HANDOFF_LOGS)/spef.rpt: $(handoff_spef) $(HANDOFF_DIR)/wuc.v flow/handoff_check_spef.tcl
+$(HANDOFF_LOGS)/spef.rpt: $(handoff_spef) $(HANDOFF_DIR)/wuc.v flow/handoff_check_spef.tcl scripts/check_common.tcl
 	@$(call handoff_check,$(handoff_openroad) flow/handoff_check_spef.tcl,check_spef)
 
 # The GDS must hold one top cell, wuc, whose extent is the LEF outline, with

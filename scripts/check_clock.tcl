@@ -9,31 +9,7 @@
 # and the SDC's clock-path slew limit with CHECK_MAX_CLOCK_SLEW_PS. A
 # missing input or a clock without a slew limit fails the check.
 
-set failures 0
-
-proc result {name ok detail} {
-    global failures
-    if {!$ok} { incr failures }
-    puts [format "%-4s %-32s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
-}
-
-proc note {name detail} {
-    puts [format "%-4s %-32s %s" note $name $detail]
-}
-
-proc finish {name} {
-    global failures
-    if {$failures > 0} {
-        puts "$name FAIL"
-        exit 1
-    }
-    puts "$name PASS"
-    exit 0
-}
-
-proc setting {name default} {
-    return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
-}
+source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 
 # ---------------------------------------------------------------------------
 # Inputs
@@ -57,22 +33,7 @@ if {[info exists ::env(CHECK_CORNER)]} {
     set tag    "$mode $corner"
 
     # Libraries of the corner. The SRAMs have a typical view only.
-    set library [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7 lib NLDM]
-    set process [dict get {ss SS ff FF tt TT} $corner]
-    foreach flavour {L R SL} {
-        foreach family {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120 SEQ_220123} {
-            lassign [split $family _] group date
-            set files [glob -nocomplain $library/asap7sc7p5t_${group}_${flavour}VT_${process}_nldm_${date}.lib*]
-            if {[llength $files] != 1} {
-                result "liberty, $tag" 0 "no $group ${flavour}VT $process library in $library"
-                finish CHECK_CLOCK_CORNER
-            }
-            read_liberty [lindex $files 0]
-        }
-    }
-    foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64} {
-        read_liberty $library/$macro.lib
-    }
+    read_corner_libraries $corner $tag CHECK_CLOCK_CORNER
 
     read_db $database
 
@@ -93,14 +54,7 @@ if {[info exists ::env(CHECK_CORNER)]} {
     rename check_set_max_transition set_max_transition
 
     # The SPEF is read after the SDC, whose set_load would otherwise void it
-    if {[file readable $spef]} {
-        read_spef $spef
-        note "parasitics, $tag" "extracted, $spef"
-    } else {
-        source [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7 setRC.tcl]
-        estimate_parasitics -placement
-        note "parasitics, $tag" "estimated from placement, no SPEF at $spef"
-    }
+    read_parasitics $spef $tag
 
     set_propagated_clock [all_clocks]
     sta::worst_slack_cmd max
@@ -301,23 +255,8 @@ if {$trial_slew_ps ne ""} {
 file mkdir $output
 foreach corner $corners {
     foreach mode {func shift} {
-        set log [file join $output check_clock_${mode}_$corner.log]
-        set ::env(CHECK_CORNER) $corner
-        set ::env(CHECK_MODE) $mode
-        set status [catch {exec openroad -no_init -no_splash -exit [info script] > $log 2>@1}]
-        set handle [open $log]
-        set verdict ""
-        while {[gets $handle line] >= 0} {
-            if {[regexp {^(ok  |FAIL|note) } $line]} {
-                puts $line
-                if {[string match FAIL* $line]} { incr failures }
-            }
-            regexp {^CHECK_CLOCK_CORNER (PASS|FAIL)$} $line -> verdict
-        }
-        close $handle
-        if {$verdict eq "" || ($status != 0 && $verdict eq "PASS")} {
-            result "session, $mode $corner" 0 "openroad ended without a verdict, see $log"
-        }
+        run_session [info script] [file join $output check_clock_${mode}_$corner.log] \
+            CHECK_CLOCK_CORNER "$mode $corner" [list CHECK_CORNER $corner CHECK_MODE $mode]
     }
 }
 finish CHECK_CLOCK

@@ -8,31 +8,7 @@
 # the folder of the mode SDCs. The endpoints that each exception covers are
 # written to CHECK_OUTPUT. A missing input fails the check.
 
-set failures 0
-
-proc result {name ok detail} {
-    global failures
-    if {!$ok} { incr failures }
-    puts [format "%-4s %-32s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
-}
-
-proc note {name detail} {
-    puts [format "%-4s %-32s %s" note $name $detail]
-}
-
-proc finish {name} {
-    global failures
-    if {$failures > 0} {
-        puts "$name FAIL"
-        exit 1
-    }
-    puts "$name PASS"
-    exit 0
-}
-
-proc setting {name default} {
-    return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
-}
+source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 
 # ---------------------------------------------------------------------------
 # Inputs
@@ -54,31 +30,10 @@ if {[info exists ::env(CHECK_MODE)]} {
     set asynchronous_ports {rst_n presetn}
 
     # Libraries of the slow corner. The SRAMs have a typical view only.
-    set library [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7 lib NLDM]
-    foreach flavour {L R SL} {
-        foreach family {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120 SEQ_220123} {
-            lassign [split $family _] group date
-            set files [glob -nocomplain $library/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_${date}.lib*]
-            if {[llength $files] != 1} {
-                result "liberty, $mode" 0 "no $group ${flavour}VT SS library in $library"
-                finish CHECK_EXCEPTIONS_MODE
-            }
-            read_liberty [lindex $files 0]
-        }
-    }
-    foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64} {
-        read_liberty $library/$macro.lib
-    }
+    read_corner_libraries ss $mode CHECK_EXCEPTIONS_MODE
 
     read_db $database
-    if {[file readable $spef]} {
-        read_spef $spef
-        note "parasitics, $mode" "extracted, $spef"
-    } else {
-        source [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7 setRC.tcl]
-        estimate_parasitics -placement
-        note "parasitics, $mode" "estimated from placement, no SPEF at $spef"
-    }
+    read_parasitics $spef $mode
 
     # Case analysis and path exceptions are held back while the SDC is read,
     # so that the paths each one would cover can be found before it applies.
@@ -316,22 +271,8 @@ note definition "an exception may cover paths between clocks and paths from rst_
 # One openroad session for each mode
 file mkdir $output
 foreach mode $modes {
-    set log [file join $output check_exceptions_$mode.log]
-    set ::env(CHECK_MODE) $mode
-    set status [catch {exec openroad -no_init -no_splash -exit [info script] > $log 2>@1}]
-    set handle [open $log]
-    set verdict ""
-    while {[gets $handle line] >= 0} {
-        if {[regexp {^(ok  |FAIL|note) } $line]} {
-            puts $line
-            if {[string match FAIL* $line]} { incr failures }
-        }
-        regexp {^CHECK_EXCEPTIONS_MODE (PASS|FAIL)$} $line -> verdict
-    }
-    close $handle
-    if {$verdict eq "" || ($status != 0 && $verdict eq "PASS")} {
-        result "session, $mode" 0 "openroad ended without a verdict, see $log"
-    }
+    run_session [info script] [file join $output check_exceptions_$mode.log] \
+        CHECK_EXCEPTIONS_MODE $mode [list CHECK_MODE $mode]
 }
 
 # Endpoints under an exception in either mode

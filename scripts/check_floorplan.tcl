@@ -5,39 +5,18 @@
 # Run from the repository root in openroad. FLOW_RESULTS and FLOW_REPORTS
 # name the flow's folders. A missing input fails the check.
 
-set failures 0
-
-proc result {name ok detail} {
-    global failures
-    if {!$ok} { incr failures }
-    puts [format "%-4s %-28s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
-}
-
-proc finish {} {
-    global failures
-    if {$failures > 0} {
-        puts "CHECK_FLOORPLAN FAIL"
-        exit 1
-    }
-    puts "CHECK_FLOORPLAN PASS"
-    exit 0
-}
+source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 
 proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 
 # ---------------------------------------------------------------------------
 # Inputs
 # ---------------------------------------------------------------------------
-set results [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow/results/asap7/wuc/base"}]
-set reports [expr {[info exists ::env(FLOW_REPORTS)] ? $::env(FLOW_REPORTS) : "build/flow/reports/asap7/wuc/base"}]
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results/3_place.odb"}]
+set results [setting FLOW_RESULTS build/flow/results/asap7/wuc/base]
+set reports [setting FLOW_REPORTS build/flow/reports/asap7/wuc/base]
+set database [setting CHECK_DB $results/3_place.odb]
 
-foreach file [list flow/config.mk $database $reports/synth_stat.txt] {
-    if {![file readable $file]} {
-        result inputs 0 "$file is missing"
-        finish
-    }
-}
+require_inputs CHECK_FLOORPLAN [list flow/config.mk $database $reports/synth_stat.txt]
 
 # Settings of flow/config.mk, literal values only
 set settings {}
@@ -51,7 +30,7 @@ close $config
 foreach name {WUC_UTILIZATION WUC_ASPECT MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_PLACE_HALO} {
     if {![dict exists $settings $name]} {
         result settings 0 "flow/config.mk sets no $name"
-        finish
+        finish CHECK_FLOORPLAN
     }
 }
 
@@ -314,31 +293,7 @@ result "scan flip-flops" [expr {$scan > 0 && [llength $plain] == 0 && $enable_op
 # ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
-# Driver of a net, as an instance terminal
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
-
-# Clock port behind a clock pin, through buffers, inverters and clock gates
-proc clock_port {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-        }
-        set driver [net_driver $net]
-        if {$driver eq ""} { return "" }
-        set inst [$driver getInst]
-        set input [$inst findITerm CLK]
-        if {$input eq "NULL"} { set input [$inst findITerm A] }
-        if {$input eq "NULL"} { return "" }
-        set net [$input getNet]
-    }
-    return ""
-}
+source [file join [file dirname [file normalize [info script]]] net_trace.tcl]
 
 # Each chain is traced back from its scan output to its scan input
 set chain_lengths {}
@@ -434,4 +389,4 @@ foreach west [lrange $stages 0 end-1] east [lrange $stages 1 end] {
 result "register columns" [expr {[dict size $registers] > 0 && [llength $loose] == 0 && [llength $broken] == 0}] \
     "[dict size $registers] registers in stages $stages, [llength $loose] not FIXED [join [lrange [concat $loose $broken] 0 3] {, }]"
 
-finish
+finish CHECK_FLOORPLAN

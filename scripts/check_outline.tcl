@@ -6,47 +6,24 @@
 # floorplan database and CHECK_SYNTH_DB the synthesized one. A missing input
 # fails the check.
 
-set failures 0
-
-proc result {name ok detail} {
-    global failures
-    if {!$ok} { incr failures }
-    puts [format "%-4s %-28s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
-}
-
-proc finish {} {
-    global failures
-    if {$failures > 0} {
-        puts "CHECK_OUTLINE FAIL"
-        exit 1
-    }
-    puts "CHECK_OUTLINE PASS"
-    exit 0
-}
+source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 
 # ---------------------------------------------------------------------------
 # Databases
 # ---------------------------------------------------------------------------
-set results [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow/results/asap7/wuc/base"}]
-set floorplan [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : "$results/2_floorplan.odb"}]
-set synthesis [expr {[info exists ::env(CHECK_SYNTH_DB)] ? $::env(CHECK_SYNTH_DB) : "$results/1_synth.odb"}]
-foreach file [list $floorplan $synthesis] {
-    if {![file readable $file]} {
-        result inputs 0 "$file is missing"
-        finish
-    }
-}
-puts [format "%-4s %-28s %s" note floorplan $floorplan]
-puts [format "%-4s %-28s %s" note synthesis $synthesis]
+set results [setting FLOW_RESULTS build/flow/results/asap7/wuc/base]
+set floorplan [setting CHECK_FLOORPLAN_DB $results/2_floorplan.odb]
+set synthesis [setting CHECK_SYNTH_DB $results/1_synth.odb]
+require_inputs CHECK_OUTLINE [list $floorplan $synthesis]
+note floorplan $floorplan
+note synthesis $synthesis
 
 # A netlist newer than the floorplan would be measured against an outline
 # that was not made from it
 set age [expr {[file mtime $floorplan] - [file mtime $synthesis]}]
 result "floorplan after synthesis" [expr {$age >= 0}] "floorplan written $age s after the netlist"
 
-set synth_db [odb::dbDatabase_create]
-odb::read_db $synth_db $synthesis
-set synth_block [[$synth_db getChip] getBlock]
+set synth_block [read_block $synthesis]
 read_db $floorplan
 set block [ord::get_db_block]
 
@@ -60,7 +37,7 @@ foreach {name box} [list die [$block getDieArea] core [$block getCoreArea]] {
     set height [expr {[$box dy] / double($dbu)}]
     if {$width <= 0 || $height <= 0} {
         result "$name size" 0 "empty $name area"
-        finish
+        finish CHECK_OUTLINE
     }
     set aspect [expr {$width / $height}]
     dict set sizes $name [list $width $height]
@@ -99,11 +76,11 @@ lassign [dict get $sizes core] core_width core_height
 set core_area [expr {$core_width * $core_height}]
 if {$cells == 0 || $macros == 0} {
     result "starting utilization" 0 "$cells synthesized cells and $macros SRAMs found"
-    finish
+    finish CHECK_OUTLINE
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 result "starting utilization" [expr {$utilization >= 50.0 && $utilization <= 54.0}] \
     [format "%.1f%%, limits 50%% to 54%%: %d cells of %.0f um2 and %d SRAMs of %.0f um2 in %.0f um2 of core" \
          $utilization $cells $cell_area $macros $macro_area $core_area]
 
-finish
+finish CHECK_OUTLINE

@@ -7,42 +7,19 @@
 # which flow/columns.tcl fixed the slots (the floorplan's last step). A
 # missing input fails the check.
 
-set failures 0
-
-proc result {name ok detail} {
-    global failures
-    if {!$ok} { incr failures }
-    puts [format "%-4s %-28s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
-}
-
-proc finish {} {
-    global failures
-    if {$failures > 0} {
-        puts "CHECK_SLOTS FAIL"
-        exit 1
-    }
-    puts "CHECK_SLOTS PASS"
-    exit 0
-}
+source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 
 # ---------------------------------------------------------------------------
 # Databases
 # ---------------------------------------------------------------------------
-set results [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow/results/asap7/wuc/base"}]
-set database  [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results/6_final.odb"}]
-set reference [expr {[info exists ::env(CHECK_REFERENCE_DB)] ? $::env(CHECK_REFERENCE_DB) : "$results/2_floorplan.odb"}]
-foreach file [list $reference $database] {
-    if {![file readable $file]} {
-        result inputs 0 "$file is missing"
-        finish
-    }
-}
-puts [format "%-4s %-28s %s" note reference $reference]
-puts [format "%-4s %-28s %s" note "database under test" $database]
+set results [setting FLOW_RESULTS build/flow/results/asap7/wuc/base]
+set database  [setting CHECK_DB $results/6_final.odb]
+set reference [setting CHECK_REFERENCE_DB $results/2_floorplan.odb]
+require_inputs CHECK_SLOTS [list $reference $database]
+note reference $reference
+note "database under test" $database
 
-set reference_db [odb::dbDatabase_create]
-odb::read_db $reference_db $reference
-set reference_block [[$reference_db getChip] getBlock]
+set reference_block [read_block $reference]
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -122,4 +99,4 @@ foreach stage [lsort -integer [dict keys $checked]] {
 set total_checked [tcl::mathop::+ 0 {*}[dict values $checked]]
 result "registers checked" [expr {$total_checked > 0}] "$total_checked compared, $total_moved moved or turned"
 
-finish
+finish CHECK_SLOTS

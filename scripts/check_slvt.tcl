@@ -5,36 +5,17 @@
 # Run from the repository root in openroad. CHECK_DB names the database,
 # by default the final one. A missing input fails the check.
 
-set failures 0
+source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 set limit_pct 35.0
-
-proc result {name ok detail} {
-    global failures
-    if {!$ok} { incr failures }
-    puts [format "%-4s %-28s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
-}
-
-proc finish {} {
-    global failures
-    if {$failures > 0} {
-        puts "CHECK_SLVT FAIL"
-        exit 1
-    }
-    puts "CHECK_SLVT PASS"
-    exit 0
-}
 
 # ---------------------------------------------------------------------------
 # Database
 # ---------------------------------------------------------------------------
-set results [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow/results/asap7/wuc/base"}]
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results/6_final.odb"}]
-if {![file readable $database]} {
-    result database 0 "$database is missing"
-    finish
-}
+set results [setting FLOW_RESULTS build/flow/results/asap7/wuc/base]
+set database [setting CHECK_DB $results/6_final.odb]
+require_inputs CHECK_SLVT [list $database]
 read_db $database
-puts [format "%-4s %-28s %s" note database $database]
+note database $database
 
 # ---------------------------------------------------------------------------
 # Instances by threshold flavour
@@ -95,10 +76,10 @@ proc share {name counts} {
         [format "SLVT %.1f%% of %d cells, limit %.0f%%: %s" $pct $total $limit_pct [join $parts {, }]]
 }
 
-puts [format "%-4s %-28s %s" note "not counted" "$macros SRAM macros"]
-puts [format "%-4s %-28s %s" note "physical cells" \
-          "fill [dict get $physical fill], decap [dict get $physical decap], tap [dict get $physical tap]"]
+note "not counted" "$macros SRAM macros"
+note "physical cells" \
+    "fill [dict get $physical fill], decap [dict get $physical decap], tap [dict get $physical tap]"
 share "all standard cells" $flavours
 share "without fill, decap, tap" $logic_flavours
 
-finish
+finish CHECK_SLVT

@@ -38,36 +38,7 @@ if {[info exists ::env(SCAN_NETLIST)]} {
 # ---------------------------------------------------------------------------
 # Net tracing
 # ---------------------------------------------------------------------------
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
-
-proc input_port {net} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    return ""
-}
-
-# Clock port behind a clock pin, through the tree's buffers and clock gates
-proc clock_port {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set port [input_port $net]
-        if {$port ne ""} { return $port }
-        set driver [net_driver $net]
-        if {$driver eq ""} { return "none" }
-        set inst [$driver getInst]
-        set input [$inst findITerm CLK]
-        if {$input eq "NULL"} { set input [$inst findITerm A] }
-        if {$input eq "NULL"} { return "none" }
-        set net [$input getNet]
-    }
-    return "none"
-}
+source [file join [file dirname [file normalize [info script]]] net_trace.tcl]
 
 # ---------------------------------------------------------------------------
 # Flip-flops by clock
@@ -78,6 +49,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[$inst findITerm SI] ne "NULL"} {
         set clock [clock_port [$inst findITerm CLK]]
+        if {$clock eq ""} { set clock none }
         dict set flop_clock [$inst getName] $clock
         dict incr counts [expr {$clock in {clk pclk} ? $clock : "other"}]
     } elseif {[regexp {^(DFF|DHL|DLL|ASYNC)} $master]} {
