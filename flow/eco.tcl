@@ -157,26 +157,97 @@ global_route -end_incremental
 # ---------------------------------------------------------------------------
 # Detailed routing
 # ---------------------------------------------------------------------------
-# Routing the touched nets alone stopped on pins far from the change without
-# an access point (DRT-1231), and left violations against kept wires that the
-# router would not rip up (eco-2, eco-3). Every signal wire is therefore
-# removed, and the router routes the block again on the kept global guides,
-# as the flow's own routing step does, with every cell in its place. The
-# clock nets keep their wires, so that the tree's arrivals stay as the
-# repair timed them. With the tree routed again, the repaired 13.3 ps read
-# 8.8 ps, on a scan hop whose flip-flops' clocks differ by 30 ps (eco-5).
-set unrouted [unroute [lmap net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} { continue }
-    $net getName
-}]]
-puts "ECO nets:  [dict size $touched] touched, $unrouted unrouted in all"
+# WUC_ECO_ROUTE chooses what is routed again:
+#   signal   every signal wire is removed, and the router routes the block
+#            again on the kept global guides, as the flow's own routing
+#            step does, with every cell in its place. Routing the touched
+#            nets alone stopped on pins far from a change of 280 cells
+#            without an access point (DRT-1231), and left violations against
+#            kept wires that the router would not rip up (eco-2, eco-3).
+#   touched  only the touched nets lose their wires, for a metal-only change
+#            on spare cells after release. A pin that the router reports
+#            without an access point has its cell's nets unrouted too, and
+#            after a route that ends with violations, the nets that the
+#            violations name lose their wires and the router runs again, up
+#            to WUC_ECO_ROUTE_ATTEMPTS routes of WUC_ECO_ROUTE_ITERATIONS
+#            iterations each. In eco-7 it stalled on 18 violations against
+#            kept clock wires and at the spare cells, and wrote nothing.
+# Either way the clock nets keep their wires, so that the tree's arrivals
+# stay as the repair timed them. With the tree routed again, the repaired
+# 13.3 ps read 8.8 ps, on a scan hop whose flip-flops' clocks differ by
+# 30 ps (eco-5).
+set route_mode [expr {[info exists ::env(WUC_ECO_ROUTE)] ? $::env(WUC_ECO_ROUTE) : "signal"}]
+set attempts   [expr {[info exists ::env(WUC_ECO_ROUTE_ATTEMPTS)] ? $::env(WUC_ECO_ROUTE_ATTEMPTS) : 4}]
+# A route that stalls against kept wires does not recover by iterating
+# (221 violations for 60 iterations in eco-2), so each touched route is
+# cut short and its violations' nets are routed again
+set iterations [expr {[info exists ::env(WUC_ECO_ROUTE_ITERATIONS)] ? $::env(WUC_ECO_ROUTE_ITERATIONS) : 16}]
+
+proc routable {net} {
+    expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND}}
+}
 
 set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -drc_report_iter_step 5 -verbose 1
-set violations [drt::detailed_route_num_drvs]
+if {$route_mode eq "signal"} {
+    set unrouted [unroute [lmap net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} { continue }
+        $net getName
+    }]]
+    puts "ECO nets:  [dict size $touched] touched, $unrouted unrouted in all"
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+        -drc_report_iter_step 5 -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+} elseif {$route_mode eq "touched"} {
+    set unrouted [unroute [dict keys $touched]]
+    puts "ECO nets:  [dict size $touched] touched, $unrouted unrouted here, the rest without wires already"
+    set violations -1
+    for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+        set route_log $::env(LOG_DIR)/6_0_eco_route_$attempt.log
+        set status [catch {
+            tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1]
+        } message]
+        set nets {}
+        if {$status} {
+            # A pin without an access point: every net of its cell
+            set handle [open $route_log]
+            set text [read $handle]
+            close $handle
+            set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+            if {[llength $pins] == 0} { error "ECO: detailed routing stopped: $message" }
+            foreach {match pin} $pins {
+                set name [join [lrange [split $pin /] 0 end-1] /]
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+                if {$inst eq "NULL"} { error "ECO: no cell for the pin $pin without an access point" }
+                foreach term [$inst getITerms] {
+                    if {[routable [$term getNet]]} { dict set nets [[$term getNet] getName] 1 }
+                }
+            }
+            puts "ECO route attempt $attempt: stopped on [expr {[llength $pins] / 2}] pins without an access point"
+        } else {
+            set violations [drt::detailed_route_num_drvs]
+            puts "ECO route attempt $attempt: $violations violations"
+            if {$violations == 0} { break }
+            # Nets that the violations name, kept wires among them
+            set handle [open $drc_report]
+            foreach line [split [read $handle] "\n"] {
+                if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} { continue }
+                foreach source $sources {
+                    if {![regexp {^net:(.+)$} $source -> name]} { continue }
+                    set net [$block findNet $name]
+                    if {[routable $net]} { dict set nets $name 1 }
+                }
+            }
+            close $handle
+        }
+        if {[dict size $nets] == 0} { break }
+        puts "ECO route attempt $attempt: [unroute [dict keys $nets]] more nets unrouted: [lrange [dict keys $nets] 0 9]"
+    }
+} else {
+    error "ECO: unknown route mode $route_mode, signal or touched"
+}
 puts "ECO route: $violations violations"
-if {$violations > 0} {
+if {$violations != 0} {
     error "ECO: detailed routing left $violations violations ($drc_report)"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log

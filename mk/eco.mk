@@ -42,3 +42,19 @@ $(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sum
 	$(ECO_ORFS) do-gds
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb ;
+
+# ---------------------------------------------------------------------------
+# Drill of a metal-only change after release
+# ---------------------------------------------------------------------------
+# Two spare inverters are wired ahead of a pclk register on the ECO's
+# database, and only the touched nets are routed again (eco-7). The drill
+# writes its database under the variant drill and takes no part in
+# sign-off; its route did not converge in eco-7.
+DRILL_DIR := $(abspath build/drill)
+
+.PHONY: eco-drill
+eco-drill: $(ECO_RESULTS)/6_final.odb
+	signoff run signoff/wuc.toml --only parasitics -D layout=$(ECO_RESULTS) --out $(DRILL_DIR)/parasitics
+	WUC_ECO_BASE=$< WUC_ECO_PARASITICS=$(DRILL_DIR)/parasitics WUC_ECO_MODE=$(ECO_MODE) \
+	WUC_ECO_CHANGE=$(abspath flow/eco_spare_drill.tcl) WUC_ECO_ROUTE=touched \
+	    $(ORFS) FLOW_VARIANT=drill RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
