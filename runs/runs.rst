@@ -76,6 +76,8 @@ signoff-11   ``1d5e583``, clone  sign-off       +28.6    0          +12.3   \-  
              of release-1
 signoff-12   ``1d5e583``, clone  sign-off       +28.6    0          +12.3   \-        0      6,592      55.0%
              of release-1
+eco-7        ``80567c3``, drill  ECO route      \-       \-         +12.3   \-        18     \-         \-
+             on eco-6
 ===========  ==================  =============  =======  =========  ======  ========  =====  =========  ======
 
 2 Notes
@@ -114,6 +116,11 @@ empty build folder in a clean clone, and ``signoff-11`` and
 ``signoff-12`` the sign-off runs on its database after the hand-off was
 made free of the checkout's path (record ``release-1``). Its sign-off run
 failed only ``rebuilt``. Its overflow is that of its own global route.
+
+``eco-7`` is a metal-only drill of the ECO stage on the database of
+``eco-6`` in a scratch folder, routing the touched nets alone; its DRC
+count is that of the router when it was stopped, and its hold the
+stage's own view before routing.
 
 ``runs/signoff.csv`` holds the main figures of ``signoff-9``. It is
 written by the sign-off command (``signoff run signoff/wuc.toml

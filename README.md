@@ -63,6 +63,13 @@ the release bars. The pending list is empty. The figures are recorded in
 `runs/signoff.csv` (written by `signoff-9` on `eco-6`, and equal in the
 release run). The release notes describe the release and its rebuild.
 
+Since the tag, two commits changed no step of the default flow: the own
+checks share their scaffolding in `scripts/check_common.tcl` and
+`scripts/net_trace.tcl` (their result lines on the release database are
+unchanged, and each still fails on its bad input), and the ECO stage
+gained the touched-net route mode and the drill of `eco-7`, which did
+not converge.
+
 Closed: the specification, interface description and review table
 (`doc/`), the bit-exact reference model and its vectors, the full RTL at
 `LANES = 3`, the self-checking bench (12 runs, every output pixel
@@ -76,9 +83,11 @@ compared by every sign-off run.
 Open and known limits:
 
 - the ECO stage routes every signal net again around the kept clock
-  wires, since routing only the touched nets stopped on DRT-1231 and did
-  not converge (`eco-2`, `eco-3`); a metal-only change after release
-  needs the incremental route;
+  wires, which keeps every cell in place but changes every metal mask;
+  routing only the touched nets stopped on DRT-1231 and did not converge
+  (`eco-2`, `eco-3`), and its own mode (`WUC_ECO_ROUTE=touched`) stalled
+  in a metal-only drill on two spare inverters on 18 violations against
+  kept clock wires and at the spares (`eco-7`, `make eco-drill`);
 - the SRAM views are typical only and have no layout, so timing through
   them, their power and the drop at them are estimates, and DRC and LVS
   take them as black boxes;
@@ -111,6 +120,7 @@ The project needs these installed tools:
 | `make place`, `make route`, `make finish` | the flow up to a stage, each stage rebuilt only when its inputs change |
 | `make signoff` | the whole flow from a clean build to GDS, the ECO stage and the hand-off views, then `signoff run signoff/wuc.toml` and the project's own scripts |
 | `make eco` | the ECO stage on the routed database (hold repair unless `ECO_CHANGE` names another change) |
+| `make eco-drill` | a metal-only drill on the ECO's database, routing the touched nets alone (did not converge in `eco-7`) |
 | `make handoff`, `make handoff-commit` | the hand-off views, read back, and their copy into `handoff/` with a manifest |
 
 Build products go to `build/`, which can be a link to a cache folder.
