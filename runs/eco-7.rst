@@ -19,7 +19,8 @@ function is unchanged, and no cell is added, moved or resized.
 
 The stage ran in a scratch folder on the database of ``eco-6``, with the
 parasitics of ``signoff-9`` and 4 threads, beside the release run. The
-target ``make eco-drill`` runs the same on the ECO stage's own database.
+target ``make eco-drill``, which runs the same on the ECO stage's own
+database, was written afterwards and has only been read with ``make -n``.
 The change came out as planned::
 
    drill: spare_45_inv_0 and _inv_1 ahead of u_apb.prdata_q\[2\]$_SDFF_PP0_/D on _08053_, 10.0 um away
