@@ -241,12 +241,20 @@ nets are therefore routed in a scratch session read from DEF, in which every
 other net is made a special net with its wires as special wires, so that
 the router sees them only as fixed shapes. The router does not hold new
 wires to the 20 nm convex-corner spacing of M2 and M3 against special
-wires, so after each route the stage looks for such conflicts between new
-and held shapes, frees the held nets in conflict as ordinary routed nets,
-and routes again in a fresh session, until a round leaves none. The held
-nets' small patches (RECT) are read from the DEF text, since the wire
-iterator leaves them out, and held nets that the router's violations name
-are freed as well. The wiring
+wires. Each round's wiring is therefore written into the patched database,
+and the router's own checker runs on it over the region of the touched
+and freed nets, widened by 5 um, and on the 1.0 database over the same
+box. The held nets that a marker absent from 1.0 names are freed: the next
+round, in a fresh session, keeps them as ordinary routed nets, which the
+router checks against its new wires and may move. Held nets named in the
+router's own violations are freed in the same way. A marker that names no
+held net becomes, in a round that frees nothing, a routing blockage for
+the next round, its box widened by 20 nm on each side. Blockages for every
+marker were tried first and failed where the new wire is a pin's access
+between held neighbours (``eco-13``). The first round that
+adds no marker to 1.0 is the result. The held nets' small patches (RECT)
+are read from the DEF text, since the wire iterator leaves them out. The
+wiring
 of the touched nets, and of any freed net that the router changed, is then
 written into the patched database, path by path, and read back from the
 final database to check that it is unchanged. M8 and M9 hold no signal wire, so

@@ -12,21 +12,26 @@
 #
 # The router does not hold new wires to the convex-corner spacing of M2 and
 # M3 (20 nm) against special wires, which left 14 such violations to
-# sign-off (eco-9). After each route every such conflict between a new
-# shape and a held one is found, and the held nets in conflict are added to
-# the list of freed nets, which the next round, in a session of its own,
-# keeps as ordinary routed nets that the router checks. Held nets that the
-# router's violations name are freed as well, and a round that leaves no
-# conflict and no violation writes the routed DEF. With every net within
-# 0.5 um freed at once instead, the router stalled on 140 violations among
-# the kept wires (eco-10). Nets with a non-default rule are always held.
+# sign-off (eco-9) and 6 after freeing the held nets in conflict (eco-10).
+# Each round's result is therefore checked on the patched database by the
+# router's own checker (eco11_check.tcl, eco11_markers.py). The held nets
+# that a marker absent from 1.0 names are freed: the next round, in a
+# session of its own, keeps them as ordinary routed nets, which the router
+# checks against its new wires and may move. In a round that frees no net,
+# a marker that names no held net becomes a routing blockage in this
+# session for the next round (blockages for every marker failed at pins'
+# access between held neighbours in eco-13). Held nets that the router's
+# own violations name are freed in the same way, and then the round writes
+# no DEF. Nets with a non-default rule are always
+# held. Violations against fixed shapes did not clear after the fourth
+# iteration in eco-12 and eco-13, so a round stops at 16.
 
 set input   $::env(WUC_ECO11_DEF)
 set touched $::env(WUC_ECO11_TOUCHED)
 set output  $::env(WUC_ECO11_ROUTED)
 set threads $::env(NUM_CORES)
 set freed   $::env(WUC_ECO11_FREED)
-set corner  20
+set blocks  $::env(WUC_ECO11_BLOCKS)
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -55,6 +60,7 @@ if {[file exists $freed]} {
         if {$name eq ""} { continue }
         set net [$block findNet $name]
         if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "ECO 1.1 route: freed net $name has no wires" }
+        if {[$net getNonDefaultRule] ne "NULL"} { error "ECO 1.1 route: freed net $name has a non-default rule" }
         dict set free $name 1
     }
     close $handle
@@ -127,6 +133,26 @@ puts "ECO 1.1 route: $held nets held as special wires, [dict size $free] kept as
  [dict size $routed] nets to route"
 
 # ---------------------------------------------------------------------------
+# Blockages of the rounds before
+# ---------------------------------------------------------------------------
+# One line a blockage: layer and box in database units, around a marker
+# that the check of an earlier round found between a new and a held wire.
+set blocked 0
+if {[file exists $blocks]} {
+    set handle [open $blocks]
+    foreach line [split [string trim [read $handle]] "\n"] {
+        if {$line eq ""} { continue }
+        lassign $line name x1 y1 x2 y2
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL" || ![string is integer -strict $y2]} { error "ECO 1.1 route: blockage line '$line'" }
+        odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+        incr blocked
+    }
+    close $handle
+}
+puts "ECO 1.1 route: $blocked blockages around earlier markers"
+
+# ---------------------------------------------------------------------------
 # Global and detailed routing of the touched nets
 # ---------------------------------------------------------------------------
 # The touched nets stay on M1 to M5, the layers that their 1.0 wires used,
@@ -134,7 +160,7 @@ puts "ECO 1.1 route: $held nets held as special wires, [dict size $free] kept as
 source $::env(FASTROUTE_TCL)
 set_routing_layers -signal M2-M5 -clock M2-M5
 global_route -verbose
-detailed_route -output_drc $output.drc.rpt -droute_end_iter 24 -verbose 1
+detailed_route -output_drc $output.drc.rpt -droute_end_iter 16 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "ECO 1.1 route: $violations violations"
 
@@ -169,111 +195,7 @@ if {$violations != 0} {
     puts "ECO 1.1 route: $violations violations, [dict size $named] held nets named in them"
 }
 
-# ---------------------------------------------------------------------------
-# Corner conflicts with held wires
-# ---------------------------------------------------------------------------
-# Shapes of M2 and M3 are filed by tiles of 1 um, those of the freed nets
-# with the touched ones, since the router may have moved them. Two shapes
-# of different nets that overlap neither along x nor along y conflict when
-# they are closer than the corner spacing along both; sign-off's routing
-# check counted such a pair 18 nm by 14 nm apart (eco-10).
-proc file_box {name layer x1 y1 x2 y2} {
-    if {$layer ni {M2 M3}} { return }
-    for {set tx [expr {($x1 - $::corner) / 1000}]} {$tx <= ($x2 + $::corner) / 1000} {incr tx} {
-        for {set ty [expr {($y1 - $::corner) / 1000}]} {$ty <= ($y2 + $::corner) / 1000} {incr ty} {
-            dict lappend ::tiles $layer,$tx,$ty [list $name $x1 $y1 $x2 $y2]
-        }
-    }
-}
-
-proc via_boxes {via x y} {
-    lmap box [$via getBoxes] {
-        set layer [$box getTechLayer]
-        if {$layer eq "NULL"} { continue }
-        list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
-    }
-}
-
-set ::tiles {}
-write_def $output.check.def
-set routed_patches [def_patches $output.check.def]
-file delete $output.check.def
-foreach name [concat [dict keys $routed] [dict keys $free]] {
-    if {[dict exists $routed_patches $name]} {
-        foreach patch [dict get $routed_patches $name] { file_box $name {*}$patch }
-    }
-    set walker [odb::new_dbWirePathItr]
-    $walker begin [[$block findNet $name] getWire]
-    while {[$walker getNextPath $path]} {
-        while {[$walker getNextShape $shape]} {
-            set box [$shape cget -shape]
-            if {[$box isVia]} {
-                set via [$box getTechVia]
-                if {$via eq "NULL"} { set via [$box getVia] }
-                foreach item [via_boxes $via {*}[$box getViaXY]] { file_box $name {*}$item }
-            } else {
-                file_box $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-            }
-        }
-    }
-    odb::delete_dbWirePathItr $walker
-}
-
-proc conflict {layer x1 y1 x2 y2} {
-    for {set tx [expr {$x1 / 1000}]} {$tx <= $x2 / 1000} {incr tx} {
-        for {set ty [expr {$y1 / 1000}]} {$ty <= $y2 / 1000} {incr ty} {
-            if {![dict exists $::tiles $layer,$tx,$ty]} { continue }
-            foreach other [dict get $::tiles $layer,$tx,$ty] {
-                lassign $other name ox1 oy1 ox2 oy2
-                set dx [expr {max($ox1 - $x2, $x1 - $ox2)}]
-                set dy [expr {max($oy1 - $y2, $y1 - $oy2)}]
-                if {$dx > 0 && $dy > 0 && $dx < $::corner && $dy < $::corner} {
-                    return [list $name [expr {max($x1, $ox1) / 1000.0}] [expr {max($y1, $oy1) / 1000.0}]]
-                }
-            }
-        }
-    }
-    return ""
-}
-
-proc filed {x1 y1 x2 y2} {
-    for {set tx [expr {$x1 / 1000}]} {$tx <= $x2 / 1000} {incr tx} {
-        for {set ty [expr {$y1 / 1000}]} {$ty <= $y2 / 1000} {incr ty} {
-            if {[dict exists $::tiles M2,$tx,$ty] || [dict exists $::tiles M3,$tx,$ty]} { return 1 }
-        }
-    }
-    return 0
-}
-
-set conflicts {}
-foreach net $held_nets {
-    foreach special [$net getSWires] {
-        foreach box [$special getWires] {
-            if {![filed [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { continue }
-            if {[$box isVia]} {
-                set via [$box getTechVia]
-                if {$via eq "NULL"} { set via [$box getBlockVia] }
-                set items [via_boxes $via {*}[$box getViaXY]]
-            } else {
-                set items [list [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-            }
-            foreach item $items {
-                set found [conflict {*}$item]
-                if {$found ne ""} {
-                    dict set conflicts [$net getName] [list [lindex $item 0] {*}$found]
-                }
-            }
-        }
-    }
-}
-dict for {name found} $conflicts {
-    lassign $found layer other x y
-    puts [format "ECO 1.1 route: corner conflict on %s between %s and %s at %.3f %.3f um" $layer $name $other $x $y]
-}
-puts "ECO 1.1 route: [dict size $conflicts] held nets in corner conflict with new wires"
-
-set more [lsort -unique [concat [dict keys $conflicts] [dict keys $named]]]
+set more [lsort [dict keys $named]]
 if {[llength $more] != 0} {
     set handle [open $freed w]
     puts $handle [join [lsort -dictionary [concat [dict keys $free] $more]] "\n"]

@@ -22,7 +22,8 @@ eco11:       $(ECO11_RESULTS)/6_final.odb
 eco11-synth: $(ECO11_SYNTH)/1_2_yosys.v
 
 $(eval $(call flow_stamp,eco11,cat flow/eco11.tcl flow/eco11_change.tcl flow/eco11_route.tcl \
-    flow/eco11_splice.py flow/eco11_finish.tcl ; $(call flow_section,Routing) ; \
+    flow/eco11_splice.py flow/eco11_finish.tcl \
+    flow/eco11_check.tcl flow/eco11_markers.py ; $(call flow_section,Routing) ; \
     $(call flow_section,Finishing)))
 $(eval $(call flow_stamp,eco11_synth,cat eco/*.patch $(FLOW_SDC) $(wildcard flow/synth*.tcl) ; \
     $(call flow_section,Design) ; $(call flow_section,Synthesis)))
@@ -43,10 +44,13 @@ $(ECO11_SYNTH)/1_2_yosys.v: $(FLOW_STAMPS)/eco11_synth.sum
 # ---------------------------------------------------------------------------
 # The change is wired on the released database, and only the nets that it
 # touched lose their wires. They are routed in a scratch session in which
-# every other net is a fixed special net, in rounds that free the held nets
-# that the new wires meet corner to corner, and their new wiring is written
-# into the patched database. The scratch
-# DEF drops SOFT from the partial placement blockages, which OpenROAD writes
+# every other net is a fixed special net, and their new wiring is written
+# into the patched database. Each round's database is then checked by the
+# router's checker over the change's region against 1.0 over the same box;
+# the held nets that a marker absent from 1.0 names are freed for the next
+# round, a marker of changed nets alone becomes a blockage
+# (eco11_markers.py), and the first round without one is the result. The
+# scratch DEF drops SOFT from the partial placement blockages, which OpenROAD writes
 # but its DEF reader refuses; placement blockages play no part in routing.
 $(ECO11_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco11.sum
 	rm -rf $(ECO11_RESULTS) $(ECO11_LOGS)
@@ -55,20 +59,41 @@ $(ECO11_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco11.su
 	    $(ECO11_ORFS) RUN_SCRIPT=$(abspath flow/eco11.tcl) RUN_LOG_NAME_STEM=6_0_eco11 run
 	sed 's/^\(    - PLACEMENT\) + SOFT + PARTIAL/\1 + PARTIAL/' $(ECO11_RESULTS)/6_0_patched.def \
 	    > $(ECO11_RESULTS)/6_0_scratch.def
-	for round in 1 2 3 4 5 6 ; do \
-	    test -f $(ECO11_RESULTS)/6_0_routed.def && break ; \
+	touch $(ECO11_RESULTS)/eco11_freed.txt $(ECO11_RESULTS)/eco11_blocks.txt
+	for round in 1 2 3 4 5 6 7 8 ; do \
+	    rm -f $(ECO11_RESULTS)/6_0_routed.def ; \
 	    WUC_ECO11_DEF=$(ECO11_RESULTS)/6_0_scratch.def WUC_ECO11_TOUCHED=$(ECO11_RESULTS)/eco11_touched.txt \
-	    WUC_ECO11_FREED=$(ECO11_RESULTS)/eco11_freed.txt WUC_ECO11_ROUTED=$(ECO11_RESULTS)/6_0_routed.def \
+	    WUC_ECO11_FREED=$(ECO11_RESULTS)/eco11_freed.txt WUC_ECO11_BLOCKS=$(ECO11_RESULTS)/eco11_blocks.txt \
+	    WUC_ECO11_ROUTED=$(ECO11_RESULTS)/6_0_routed.def \
 	        $(ECO11_ORFS) RUN_SCRIPT=$(abspath flow/eco11_route.tcl) RUN_LOG_NAME_STEM=6_0_eco11_route_$$round run \
 	        || exit 1 ; \
+	    test -f $(ECO11_RESULTS)/6_0_routed.def || continue ; \
+	    python3 flow/eco11_splice.py $(ECO11_RESULTS)/6_0_patched.def $(ECO11_RESULTS)/6_0_routed.def \
+	        $(ECO11_RESULTS)/eco11_touched.txt $(ECO11_RESULTS)/6_0_wiring.def $(ECO11_RESULTS)/eco11_freed.txt \
+	        || exit 1 ; \
+	    WUC_ECO11_PATCHED=$(ECO11_RESULTS)/6_0_patched.odb WUC_ECO11_WIRING=$(ECO11_RESULTS)/6_0_wiring.def \
+	    WUC_ECO11_TOUCHED=$(ECO11_RESULTS)/eco11_touched.txt WUC_ECO11_FINAL=$(ECO11_RESULTS)/6_1_fill.odb \
+	        $(ECO11_ORFS) RUN_SCRIPT=$(abspath flow/eco11_finish.tcl) RUN_LOG_NAME_STEM=6_0_eco11_finish_$$round run \
+	        || exit 1 ; \
+	    WUC_ECO11_CHECK_DB=$(ECO11_RESULTS)/6_1_fill.odb WUC_ECO11_CHECK_BOX=$(ECO11_RESULTS)/eco11_box.txt \
+	    WUC_ECO11_CHECK_NETS="$(ECO11_RESULTS)/eco11_touched.txt $(ECO11_RESULTS)/eco11_freed.txt" \
+	    WUC_ECO11_CHECK_REPORT=$(ECO11_RESULTS)/eco11_check_$$round.rpt \
+	        $(ECO11_ORFS) RUN_SCRIPT=$(abspath flow/eco11_check.tcl) RUN_LOG_NAME_STEM=6_0_eco11_check_$$round run \
+	        || exit 1 ; \
+	    if ! cmp -s $(ECO11_RESULTS)/eco11_box.txt $(ECO11_RESULTS)/eco11_base_box.txt ; then \
+	        cp $(ECO11_RESULTS)/eco11_box.txt $(ECO11_RESULTS)/eco11_base_box.txt ; \
+	        WUC_ECO11_CHECK_DB=$(ECO_RESULTS)/6_final.odb WUC_ECO11_CHECK_BOX=$(ECO11_RESULTS)/eco11_base_box.txt \
+	        WUC_ECO11_CHECK_REPORT=$(ECO11_RESULTS)/eco11_check_base.rpt \
+	            $(ECO11_ORFS) RUN_SCRIPT=$(abspath flow/eco11_check.tcl) RUN_LOG_NAME_STEM=6_0_eco11_check_base_$$round run \
+	            || exit 1 ; \
+	    fi ; \
+	    python3 flow/eco11_markers.py $(ECO11_RESULTS)/eco11_check_base.rpt $(ECO11_RESULTS)/eco11_check_$$round.rpt \
+	        $(ECO11_RESULTS)/eco11_touched.txt $(ECO11_RESULTS)/eco11_freed.txt $(ECO11_RESULTS)/eco11_blocks.txt \
+	        > $(ECO11_LOGS)/6_0_eco11_markers_$$round.log 2>&1 ; \
+	    status=$$? ; cat $(ECO11_LOGS)/6_0_eco11_markers_$$round.log ; \
+	    case $$status in 0) touch $(ECO11_RESULTS)/eco11_clean ; break ;; 2) ;; *) exit 1 ;; esac ; \
 	done ; \
-	test -f $(ECO11_RESULTS)/6_0_routed.def || { echo "ECO 1.1: corner conflicts left after six rounds" ; exit 1 ; }
-	touch $(ECO11_RESULTS)/eco11_freed.txt
-	python3 flow/eco11_splice.py $(ECO11_RESULTS)/6_0_patched.def $(ECO11_RESULTS)/6_0_routed.def \
-	    $(ECO11_RESULTS)/eco11_touched.txt $(ECO11_RESULTS)/6_0_wiring.def $(ECO11_RESULTS)/eco11_freed.txt
-	WUC_ECO11_PATCHED=$(ECO11_RESULTS)/6_0_patched.odb WUC_ECO11_WIRING=$(ECO11_RESULTS)/6_0_wiring.def \
-	WUC_ECO11_TOUCHED=$(ECO11_RESULTS)/eco11_touched.txt WUC_ECO11_FINAL=$(ECO11_RESULTS)/6_1_fill.odb \
-	    $(ECO11_ORFS) RUN_SCRIPT=$(abspath flow/eco11_finish.tcl) RUN_LOG_NAME_STEM=6_0_eco11_finish run
+	test -f $(ECO11_RESULTS)/eco11_clean || { echo "ECO 1.1: new markers left after eight rounds" ; exit 1 ; }
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO11_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO11_RESULTS)/6_final.sdc
 	$(ECO11_ORFS) do-6_report

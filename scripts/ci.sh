@@ -66,6 +66,10 @@ record function-1-1 $?
 make --no-print-directory eco11-xcheck > build/ci/xcheck-1-1.log 2>&1
 record xcheck-1-1 $?
 
+# The ECO route's comparison of checker markers, on written cases
+python3 flow/test_eco11_markers.py > build/ci/eco11-markers.log 2>&1
+record eco11-markers $?
+
 wait $flow_pid
 record flow $?
 
