@@ -173,15 +173,15 @@ The findings are listed below, with the latest outcome and its run.
    * - R11-3
      - A touched net is routed whole, so 22 released nets lose their 1.0 wires, five clock leaves among them, and the router could break the trunk nets' spacing rule near the new wires or repeat the violations of the drill ``eco-7``.
      - medium
-     - The touched nets are routed in a scratch session in which every other net is a special net with fixed wires, on M2 to M5 only. The router does not hold new wires to the M2 and M3 corner spacing against special wires (``eco-9``), so the stage frees held nets in corner conflict and routes again until none is left (``eco-10``). Sign-off times every rerouted net.
+     - The touched nets are routed in a scratch session in which every other net is a special net with fixed wires, on M2 to M5 only. The router does not hold new wires to the M2 and M3 corner spacing against special wires (``eco-9``), so each round's wiring is written into the patched database and checked there by the router's own checker against 1.0 over the same box; the held nets that a new marker names are freed as ordinary routed nets for the next round, which the router then checks and routes clear of (``eco-14``). Sign-off times every rerouted net.
      - ``make eco11``, sign-off ``routing``, ``frozen`` with M6 to M9 and V5 to V9 kept, timing, and the clock check after the hookup.
-     - Open: ``eco-10`` routed to 0 router violations with M6 to M9 and V5 to V9 kept (``frozen`` 15 of 15) and sign-off timing passing, but sign-off's routing check counts 6 corner-spacing violations at held wires, 14 in ``eco-9`` (``signoff-13``, ``signoff-14``). The stage's own test missed them because it read no patch (RECT) of the wiring and used the diagonal distance. With the patches held, the router stuck where a patch blocks a touched net (``eco-11``), and freeing held nets named in the router's violations made the rounds grow, since the test is stricter than sign-off's and compares freed wires that did not move (``eco-12``, stopped).
+     - Closed by ``eco-14`` and ``signoff-15``: three rounds, 10 held nets freed and none of them moved, 0 markers against 1.0, and sign-off's routing check passes with M6 to M9 and V5 to V9 kept (``frozen``). Before: 14 corner-spacing violations in ``eco-9`` and 6 in ``eco-10``, where the stage's own geometric test read no patch (RECT) and used the diagonal distance; holding the patches stuck the router at a patch (``eco-11``); freeing every held net that that test named grew from round to round (``eco-12``); blockages at the markers could not be left where the new wire is a pin's access (``eco-13``).
    * - R11-4
      - Four of the five clock leaves grow to 17 flip-flops, one over the cluster size that the tree was built to (specification, section 12.1).
      - low
      - Accepted: one 1.0 leaf of ``clk_tap_3`` already holds 17. The leaves were chosen for the nearest sink, and the clock check is run after the hookup.
      - ``make own-checks11``: insertion, skew and clock slew on the 1.1 database, against the same check on 1.0.
-     - Passes at SS: ``clk`` skew 70.7 ps and insertion 317.5 ps, clock slew 58.5 ps, as in 1.0 (``eco-10``, the SS part of the clock check, which was cut off before the FF and TT corners); 70.6 ps in ``eco-9``.
+     - Passes at every corner on the final 1.1 database (``eco-14``): ``clk`` skew 70.6 ps and insertion 317.5 ps at SS against 70.7 ps and 317.5 ps in 1.0, 48.8 ps at FF and 56.5 ps at TT; clock slew 58.5 ps at SS.
    * - R11-5
      - The two stages of the new synchronizer stand 60 um apart, against 4 to 6 um in 1.0.
      - low

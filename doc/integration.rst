@@ -515,13 +515,12 @@ modes, with its 8 ps of hold uncertainty in. In run ``eco-6`` the worst is
 -----------------------------
 
 Release 1.1 adds STATUS bit 5, LIMITED, and reads the ID as 0x5755_4302
-(interface description, section 9). It is not yet signed off, and the
-figures of this section come from the views that run ``eco-10`` built.
-It is a metal-only change on the released layout of 1.0: no cell was
-added, removed, moved or resized, and the outline, pins, pin order and
-ports are those of 1.0. Its views are to be kept under ``handoff/1.1``,
-beside the 1.0 views under ``handoff/``, once it is signed off. They
-compare with the 1.0 views as follows.
+(interface description, section 9). The figures of this section come
+from the views of run ``eco-14``, committed under ``handoff/1.1``. It is
+a metal-only change on the released layout of 1.0: no cell was added,
+removed, moved or resized, and the outline, pins, pin order and ports are
+those of 1.0. The 1.1 views stand beside the 1.0 views under
+``handoff/``, which stay. They compare with the 1.0 views as follows.
 
 =================  ===========================================================
 View               Against 1.0
@@ -537,26 +536,35 @@ View               Against 1.0
                    M9 and V5 to V9 unchanged
 =================  ===========================================================
 
-The boundary arcs that move by more than 1 ps at SS are given below,
-from the SS views of 1.0 and 1.1. Every other arc moves by less than 1 ps.
-Every port still meets its budget of section 4, which the sign-off run of
-1.1 checks. A top that was timed on the 1.0 views must be timed again on
-the 1.1 views, or on the 1.1 netlist and parasitics.
+The boundary arcs that move by more than 1 ps at SS are given below, each
+as the largest entry of its tables in the SS and FF views of 1.0 and 1.1;
+every other arc, the clock-to-output arcs of ``apb_prdata`` among them,
+moves by less than 1 ps. The setup arcs grow where an address or write
+input now also feeds the new read and write-1-to-clear logic. Every port
+still meets its budget of section 4, which the sign-off run of 1.1 checks.
+A top that was timed on the 1.0 views must be timed again on the 1.1
+views, or on the 1.1 netlist and parasitics.
 
-==========================  ============  =============  ==========
-Pin                         Arc           1.0, ps        1.1, ps
-==========================  ============  =============  ==========
-``apb_pwdata[5]``           setup         70.1           270.2
-``apb_paddr[2]``, ``[6]``   setup         543.9          636.8
-``apb_paddr[4]``, ``[5]``   setup         583.6          619.4
-``apb_pwrite``              setup         485.5          523.0
-``apb_psel``                setup         588.1          620.4
-``apb_paddr[11:7]``         setup         598.0          619.2
-``apb_pwdata[4:2]``         setup         136.3          138.0
-``apb_prdata``              clock to Q    \-             up to +3.3
-``apb_pslverr``,            clock to Q    \-             up to +1.5
-``scan_out[7]``
-==========================  ============  =============  ==========
+===============================  =======  ============  ============  ============  ============
+Pin                              Arc      1.0 SS, ps    1.1 SS, ps    1.0 FF, ps    1.1 FF, ps
+===============================  =======  ============  ============  ============  ============
+``apb_pwdata[5]``                setup    73.4          270.3         28.4          115.2
+``apb_paddr[2]``                 setup    554.2         652.2         281.9         317.8
+``apb_paddr[6]``                 setup    555.4         653.5         283.4         317.8
+``apb_paddr[5]``                 setup    582.7         634.2         291.8         314.3
+``apb_paddr[4]``                 setup    583.6         618.8         290.1         302.4
+``apb_psel``                     setup    588.1         624.5         279.8         302.2
+``apb_pwrite``                   setup    489.6         525.5         243.0         257.6
+``apb_paddr[11:7]``              setup    up to 639.4   up to 660.6   up to 326.2   up to 332.8
+``apb_paddr[3]``                 setup    570.6         573.0         291.9         293.0
+``apb_pwdata[4:2]``              setup    up to 136.3   up to 138.1   \-            \-
+``apb_psel``                     hold     -49.7         -71.9         -13.1         -20.4
+``apb_pwdata[5]``                hold     -8.4          -23.1         12.2          4.4
+``apb_paddr[6]``                 hold     \-            \-            -49.3         -43.7
+===============================  =======  ============  ============  ============  ============
+
+A dash stands for a move of less than 1 ps. The hold arc of
+``apb_paddr[6]`` at FF asks 5.6 ps more of the top; the others ask less.
 
 
 12.2 Spares used and remaining

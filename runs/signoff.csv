@@ -15,3 +15,19 @@ wuc,setup_slack_ns,0.028634
 wuc,synth_cells,44259
 wuc,timed_endpoints,29413
 wuc,wire_length_um,254766
+wuc_1_1,bench_blend_ready_cycles,104
+wuc_1_1,bench_latency_cycles,11
+wuc_1_1,bench_line_cycles,1920
+wuc_1_1,cell_area_um2,6591.78
+wuc_1_1,core_area_um2,28651.9
+wuc_1_1,die_area_um2,29408
+wuc_1_1,excepted_endpoints,12478
+wuc_1_1,exceptions,9
+wuc_1_1,hold_slack_ns,0.012303
+wuc_1_1,max_delays_ns,11
+wuc_1_1,period_ns,1
+wuc_1_1,power_mw,50.6619
+wuc_1_1,setup_slack_ns,0.028546
+wuc_1_1,synth_cells,44669
+wuc_1_1,timed_endpoints,29423
+wuc_1_1,wire_length_um,255655
