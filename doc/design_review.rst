@@ -169,7 +169,7 @@ The findings are listed below, with the latest outcome and its run.
      - medium
      - ``start`` is taken from its AND3 ``_14348_``, which drives three pins, and inverted at the cluster by ``spare_45_inv_0``; ``_14337_`` keeps its 1.0 load.
      - Sign-off ``electrical`` and the worst slew of the 1.1 database against ``eco-8``.
-     - Passes: the worst slew of the block is again 1.0's 267.0 ps at ``_51621_/B``, against 290.5 ps at ``spare_45_nor_0/B`` in ``eco-8`` (``signoff-14``).
+     - Passes: the worst slew of the block is again 1.0's 267.0 ps at ``_51621_/B``, against 290.5 ps at ``spare_45_nor_0/B`` in ``eco-8`` (``signoff-14``, ``signoff-15``).
    * - R11-3
      - A touched net is routed whole, so 22 released nets lose their 1.0 wires, five clock leaves among them, and the router could break the trunk nets' spacing rule near the new wires or repeat the violations of the drill ``eco-7``.
      - medium
@@ -187,13 +187,13 @@ The findings are listed below, with the latest outcome and its run.
      - low
      - Documented (change plan, section 5): the wire costs about 70 ps of the 5 ns that stage 1 has to settle, and no closer pair of spare flip-flops sits near a ``pclk`` leaf.
      - Sign-off ``crossings`` with the new synchronizer's entry.
-     - Passes: ``crossings`` 12 of 12 (``signoff-13``, ``signoff-14``).
+     - Passes: ``crossings`` 12 of 12 (``signoff-13``, ``signoff-14``, ``signoff-15``).
    * - R11-6
      - The plan left the pin of each tapped net unstated, miscounted the cells (25 used, 21 left) and promised a distance column that it lacked.
      - low
      - The plan gives every pin and net of the 28 used cells with their reach, and 32 cells of the six clusters left unused.
      - Sign-off ``equiv`` of the 1.1 layout against the synthesis of the patched RTL.
-     - Passes: ``equiv`` 6 of 6 (``signoff-13``, ``signoff-14``).
+     - Passes: ``equiv`` 6 of 6 (``signoff-13``, ``signoff-14``, ``signoff-15``).
    * - R11-7
      - The bench list missed both resets together, resets in each cycle of the clear transfer, a clear withdrawn by ``presetn``, a status write while the core is busy, bit 5 read as 0 under the core-reset flag, the independence of the sticky bits and a method for a set and a clear in one cycle; the four-state check did not look at the read data of STATUS.
      - medium

@@ -17,9 +17,10 @@ change on the released layout of 1.0, made with the spare cells that 1.0
 placed for it: no cell was added, removed, moved or resized, and the
 outline, pins, pin order, ports and the LEF view are those of 1.0.
 Release 1.0 is commit ``bec3d7d`` with the views under ``handoff/``.
-Release 1.1 is not yet signed off, so it names no commit and no views are
-committed for it; these notes give its state in run ``eco-10`` and its
-sign-off run ``signoff-14``, of commit ``b375b85``.
+Release 1.1 is commit ``867e0e1`` with the views under ``handoff/1.1``.
+Its layout is that of run ``eco-14``, built by the ECO stage of commit
+``4c4f2e1``; ``signoff-15`` signed it off at commit ``d4cad86`` and
+recorded its figures, and ``signoff-16`` passed the release bars.
 
 The RTL, bench, model and vector changes are patches in ``eco/``, which
 make applies to a copy, so that ``make signoff`` still builds 1.0 from the
@@ -36,13 +37,16 @@ The five flip-flops hold the sticky flag and its clear on ``clk``, the two
 synchronizer stages and the clear bit of the status write on ``pclk``;
 each has its clock pin on the nearest leaf of its clock. The 55 nets that
 the change touched, 28 of them new, were routed alone on M2 to M5 with
-every other net held, and the rest of the layout is that of 1.0.
+every other net held, and the rest of the layout is that of 1.0. Ten held
+nets that the router's checker found too close to new wires were freed
+for the last round as ordinary routed nets; the router left their wires
+as they were.
 
 =========================  ===================================================
 Mask                       Change
 =========================  ===================================================
 Base layers                none: the same cells in the same places, fill too
-M1, V1 to V4, M2 to M5     the wires and vias of the 55 touched nets
+V1 to V4, M2 to M5         the wires and vias of the 55 touched nets
 M6 to M9, V5 to V9         none
 =========================  ===================================================
 
@@ -54,21 +58,21 @@ The main figures of 1.1 are given below beside those of 1.0.
 =================================  ====================  ====================  ==========
 Figure                             1.0                   1.1                   1.1 run
 =================================  ====================  ====================  ==========
-Setup at SS, func and shift        +28.6 ps, +5,242 ps   +28.6 ps, +5,242 ps   signoff-14
-Hold at FF, both modes             +12.3 ps              +12.3 ps              signoff-14
-Cells added, removed, moved,       \-                    0, 0, 0, 0            signoff-14
+Setup at SS, func and shift        +28.6 ps, +5,242 ps   +28.5 ps, +5,242 ps   signoff-15
+Hold at FF, both modes             +12.3 ps              +12.3 ps              signoff-15
+Cells added, removed, moved,       \-                    0, 0, 0, 0            signoff-15
 resized
-Nets with new wires                \-                    62                    signoff-14
-Power in the workload              50.657 mW             50.662 mW             signoff-14
-Worst IR drop                      1.07%                 1.07%                 signoff-14
-``clk`` skew and insertion, SS     70.7 ps, 317.5 ps     70.7 ps, 317.5 ps     eco-10
-Worst slew                         267.0 ps              267.0 ps              signoff-14
-Equivalence with the RTL           passes                passes, patched RTL   signoff-14
-Routing check                      passes                6 corner-spacing      signoff-14
-                                                         pairs
-Coverage, mutants                  99.6%, 99.0%, 29 of   99.6%, 99.0%, 29 of   signoff-14
+Nets with new wires                \-                    55                    signoff-15
+Power in the workload              50.657 mW             50.662 mW             signoff-15
+Worst IR drop                      1.07%                 1.07%                 signoff-15
+``clk`` skew and insertion, SS     70.7 ps, 317.5 ps     70.6 ps, 317.5 ps     eco-14
+Worst slew                         267.0 ps              267.0 ps              signoff-15
+Equivalence with the RTL           passes                passes, patched RTL   signoff-15
+Routing check                      passes                passes                signoff-15
+Coverage, mutants                  99.6%, 99.0%, 29 of   99.6%, 99.0%, 29 of   signoff-15
                                    30, 20 of 20          30, 20 of 20
-Sign-off                           SIGNOFF PASS          SIGNOFF FAIL          signoff-14
+Sign-off                           SIGNOFF PASS          SIGNOFF PASS, also    signoff-15,
+                                                         with ``--release``    signoff-16
 =================================  ====================  ====================  ==========
 
 4 Release 1.1 Closed and Open
@@ -79,23 +83,19 @@ change, its review (design review, section 3), the patched RTL, bench,
 model and vectors with their coverage and mutants, the change on the
 spares with equivalence proved against the patched RTL, ``frozen`` with
 the base layers, placement, pins, pin order, outline and ports kept and
-M6 to M9 unchanged, timing in both modes at every corner, crossings, the
-power grid, drop, LVS and the deck's DRC on its drawn windows. Release
-1.0 still builds unchanged from an empty build folder (``release-2``).
+M6 to M9 and V5 to V9 unchanged, timing in both modes at every corner,
+crossings with the new synchronizer's entry, the power grid, drop, the
+routing check, LVS and the deck's DRC on its drawn windows, the 1.1 views
+under ``handoff/1.1``, the record of its figures, the own scripts, the
+scan shift simulation with the chains of 1.0 and the four-state check
+on the final 1.1 database. Release 1.0 still builds unchanged from an
+empty build folder (``release-2``). The release run of 1.1 from a
+clean clone had not finished at this commit.
 
-Open is the following.
-
-- Sign-off's routing check counts 6 corner-spacing pairs between new and
-  held wires in ``eco-10`` (``signoff-14``). The router does not check
-  that rule against held wires, the stage's own test missed the held
-  nets' patches, and holding the patches left the router stuck where a
-  patch blocks a touched net (``eco-11``). Freeing the held nets that the
-  router's violations name made the rounds grow instead of converge
-  (``eco-12``, stopped), so the stage as committed gives no 1.1 database;
-  ``eco-10`` at ``b375b85`` is the last complete 1.1 layout.
-- The 1.1 views and record, the sign-off run with ``--release``, the own
-  scripts, scan shift and four-state check on the final 1.1 database, and
-  the release run of 1.1 from a clean clone.
+The routing of the change took five recorded attempts on the same spares
+and nets (``eco-9`` to ``eco-13``) before ``eco-14``. The fallback of a full signal
+reroute with every cell kept was not needed, and every mask above M5 and
+V4 is that of 1.0.
 
 5 Release 1.1 Known Limits
 ==========================

@@ -69,8 +69,9 @@ the 16 figures of ``wuc_1_1`` to ``runs/signoff.csv``. Excerpts::
    SIGNOFF PASS wuc_1_1: 30 passed; not applicable: antenna, levels, faults, record
 
 The routing check passes where ``signoff-14`` counted 6 corner-spacing
-pairs. The routed wire grew by 8 um over 1.0 and only the 55 touched
-nets carry new wires (``nets_rerouted`` 62 in ``eco-10``, which also moved
+pairs. The routed wire is 255,655 um against 254,766 um in 1.0 (+889 um
+for the 28 new nets and the new routes of the others), and only the 55
+touched nets carry new wires (``nets_rerouted`` 62 in ``eco-10``, which also moved
 7 freed nets). The masks that changed are those of M2 to M5 and V1 to V4
 where the touched nets run; M1 holds no signal wire (0 um), and M6 to M9
 and V5 to V9 are unchanged.
@@ -87,3 +88,15 @@ and insertion 317.5 ps at SS after the hookup, against 70.7 ps and
 ``pclk`` flip-flops, 0 mismatches) with the five new flip-flops listed as
 without scan, and ``make eco11-xcheck`` passed the four-state check on
 the patched RTL, with STATUS and ``apb_prdata`` known after reset.
+
+5 Release Bars
+==============
+
+``signoff-16`` is ``signoff run signoff/wuc_1_1.toml --release`` at
+``867e0e1`` on the same database and views::
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS wuc_1_1: 31 passed; not applicable: antenna, levels, faults
+
+The two runs could not be one: the command refuses ``--record`` together
+with ``--release``.

@@ -90,6 +90,11 @@ eco-11       1.1 ECO after       ECO route      \-       \-         \-      \-  
 eco-12       ``2cce445``         ECO route      \-       \-         \-      \-        3      \-         \-
 release-2    ``32b1542``, clean  sign-off       +28.6    0          +12.3   0         0      6,592      55.0%
              clone, 1.0
+eco-13       ``16e09ea``, stage  ECO route      \-       \-         \-      \-        5      \-         \-
+             uncommitted
+eco-14       ``4c4f2e1``         GDS            +28.5    0          +12.3   \-        0      6,592      55.0%
+signoff-15   ``d4cad86``         sign-off       +28.5    0          +12.3   \-        0      6,592      55.0%
+signoff-16   ``867e0e1``         sign-off       +28.5    0          +12.3   \-        0      6,592      55.0%
 ===========  ==================  =============  =======  =========  ======  ========  =====  =========  ======
 
 2 Notes
@@ -145,6 +150,16 @@ configuration. ``release-2`` is ``make signoff`` of release 1.0 again
 from an empty build folder in a clean clone, which shows that 1.0 still
 builds unchanged beside the 1.1 files (record ``release-2``).
 
-``runs/signoff.csv`` holds the main figures of ``signoff-9``. It is
+``eco-13`` and ``eco-14`` are release 1.1 with each round checked by the
+router's checker on the patched database against 1.0. ``eco-13`` answered
+the checker's markers with blockages and stopped in its third round on 5
+router violations at them (its DRC count); ``eco-14`` freed the held nets
+instead and converged in three rounds. Its DRC count is sign-off's
+routing check in ``signoff-15``, which also recorded the ``wuc_1_1``
+figures; ``signoff-16`` is the run with the release bars. The ECO runs'
+slack and hold are those of their sign-off runs.
+
+``runs/signoff.csv`` holds the main figures of ``signoff-9`` for ``wuc``
+and of ``signoff-15`` for ``wuc_1_1``. It is
 written by the sign-off command (``signoff run signoff/wuc.toml
 --record``) and committed unchanged.

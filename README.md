@@ -9,10 +9,10 @@ limiter, and dithered to 10 bits by Floyd-Steinberg error diffusion. The
 block `wuc` is hardened on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as one flat
 macro of about 47,600 standard cells and eight SRAMs.
 
-![Release 1.1 layout](runs/eco-9.png)
+![Release 1.1 layout](runs/eco-14.png)
 
 The picture is the routed block with the release 1.1 change of run
-`eco-9`: the SRAM row along the north edge with the map channels between
+`eco-14`: the SRAM row along the north edge with the map channels between
 the pairs, the pixel path in the southern band, the 46 spare clusters in
 yellow and, in green, the 55 nets that the metal-only change routed again.
 
@@ -21,7 +21,7 @@ yellow and, in green, the 55 nets that the metal-only change routed again.
 | Release | Commit | Content | Views |
 |---|---|---|---|
 | 1.0 | `bec3d7d` | the block as released, signed off on the layout of `release-1` | `handoff/` |
-| 1.1 | not released | STATUS bit 5 LIMITED and ID 0x5755_4302, a metal-only change on the 1.0 layout with its spare cells; not signed off (Status) | none committed yet |
+| 1.1 | `867e0e1` | STATUS bit 5 LIMITED and ID 0x5755_4302, a metal-only change on the 1.0 layout with its spare cells, signed off on the layout of `eco-14` (`signoff-15`, `signoff-16` with `--release`) | `handoff/1.1/` |
 
 Release 1.0 was tagged `v1.0` in a working copy, but the tag did not
 land, so both releases are named by their commits. The README's
@@ -35,31 +35,32 @@ The table gives each target with the measured figure of each release
 and the run that produced it. For 1.0, `release-1` is the release run, one
 `make signoff` of commit `5e962dc` in a clean clone with an empty build
 folder and an empty `HOME`, and `signoff-11` is `make signoff` again in
-that clone at commit `1d5e583`. For 1.1, `eco-10` is the ECO on the 1.0
-database and `signoff-14` its sign-off run, at commit `b375b85`.
+that clone at commit `1d5e583`. For 1.1, `eco-14` is the ECO on the 1.0
+database, built by the stage of commit `4c4f2e1`, and `signoff-15` its
+sign-off run at commit `d4cad86`, with the views of `handoff/1.1`.
 
 | Target | Limit | 1.0 | 1.1 | Runs (1.0, 1.1) |
 |---|---|---|---|---|
-| Clock, setup | 1.0 GHz at SS with 5% OCV | +28.6 ps (func SS), +5,242 ps (shift SS) | +28.6 ps (func SS), +5,242 ps (shift SS) | signoff-11, signoff-14 |
-| Hold | SS and FF, at least +10 ps at FF for the top | +12.3 ps (FF, both modes), +37.5 ps (SS) | +12.3 ps (FF, both modes), +37.5 ps (SS) | signoff-11, signoff-14 |
-| Cells | about 49,000 | 47,606 placed, with 506 spare and tie cells | 47,606, none added, removed, moved or resized; 28 spares used | signoff-11, signoff-14 |
+| Clock, setup | 1.0 GHz at SS with 5% OCV | +28.6 ps (func SS), +5,242 ps (shift SS) | +28.5 ps (func SS), +5,242 ps (shift SS) | signoff-11, signoff-15 |
+| Hold | SS and FF, at least +10 ps at FF for the top | +12.3 ps (FF, both modes), +37.5 ps (SS) | +12.3 ps (FF, both modes), +37.6 ps (SS) | signoff-11, signoff-15 |
+| Cells | about 49,000 | 47,606 placed, with 506 spare and tie cells | 47,606, none added, removed, moved or resized; 28 spares used | signoff-11, signoff-15 |
 | Pixel latency | 14 cycles | 11 cycles | 11 cycles | bench `workload` |
 | Line throughput | 1920 cycles a line | 1920 | 1920 | bench `workload` |
 | Frame-start blend | 216 cycles | 104 | 104 | bench `workload` |
-| Starting utilization | 52% | 52.0% (55.0% routed) | unchanged | release-1, signoff-14 |
-| Outline | about 1.6:1, die 29,400 to 29,410 um2 | die 29,408 um2, core 213.948 x 133.920 um | unchanged (`frozen`) | signoff-11, signoff-14 |
-| Insertion, skew | 350 ps, 80 ps | clk 317.5 ps, 70.7 ps; pclk 102.7 ps, 40.1 ps at SS | clk 317.5 ps, 70.7 ps; pclk 102.8 ps, 40.1 ps at SS | release-1, eco-10 (own check, SS only) |
-| Clock slew | 70 ps on the clock paths | 58.5 ps at SS | 58.5 ps at SS | release-1, eco-10 (own check, SS only) |
-| SLVT share | at most 35% | 6.7% of logic cells | no cell changed; not measured again | release-1 |
-| Slots of the column registers | kept on the routed database | 1,086 of 1,086 | no cell moved; not measured again | release-1 |
-| Signal and power layers | M1 to M7, M8 and M9 | signals M2 to M7, straps on M9 and on M8 over the logic band | as 1.0; the change is on M1 to M5 and V1 to V4 only, M6 to M9 and V5 to V9 unchanged (`frozen`) | signoff-11, signoff-14 |
-| IR drop | 2% per rail | 0.77% VDD, 1.07% VSS | 1.07% worst | signoff-11, signoff-14 |
-| DRC, LVS | clean | no DRC class beyond a stock block, LVS passes | deck and LVS pass; the routing check counts 6 corner-spacing pairs at the change | signoff-11, signoff-14 |
-| Scan | 8 chains shift | 8 of 8 in the routed netlist | 8 of 8, chains as in 1.0; the 5 new flip-flops have no scan | release-1, eco-8 |
-| Coverage | 90% of lines and branches | 99.6% and 99.0% | 99.6% and 99.0% | signoff-11, signoff-14 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | signoff-11, signoff-14 |
-| Hand-off views | GDS, LEF, SS and FF Liberty, pin order | committed under `handoff/`, equal to the rebuilt ones in any clone | built and read back; not committed until the layout passes | release-1, signoff-14 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF FAIL: routing (6 corner-spacing pairs), and rebuilt and record wait for the views and record | signoff-11, signoff-14 |
+| Starting utilization | 52% | 52.0% (55.0% routed) | unchanged | release-1, signoff-15 |
+| Outline | about 1.6:1, die 29,400 to 29,410 um2 | die 29,408 um2, core 213.948 x 133.920 um | unchanged (`frozen`) | signoff-11, signoff-15 |
+| Insertion, skew | 350 ps, 80 ps | clk 317.5 ps, 70.7 ps; pclk 102.7 ps, 40.1 ps at SS | clk 317.5 ps, 70.6 ps; pclk 102.7 ps, 40.1 ps at SS | release-1, eco-14 (own check) |
+| Clock slew | 70 ps on the clock paths | 58.5 ps at SS | 58.5 ps at SS | release-1, eco-14 (own check) |
+| SLVT share | at most 35% | 6.7% of logic cells | 6.7% of logic cells | release-1, eco-14 |
+| Slots of the column registers | kept on the routed database | 1,086 of 1,086 | 1,086 of 1,086 | release-1, eco-14 |
+| Signal and power layers | M1 to M7, M8 and M9 | signals M2 to M7, straps on M9 and on M8 over the logic band | as 1.0; the change is on M2 to M5 and V1 to V4 only, M6 to M9 and V5 to V9 unchanged (`frozen`) | signoff-11, signoff-15 |
+| IR drop | 2% per rail | 0.77% VDD, 1.07% VSS | 0.77% VDD, 1.07% VSS | signoff-11, signoff-15 |
+| DRC, LVS | clean | no DRC class beyond a stock block, LVS passes | no DRC class beyond a stock block, routing check clean, LVS passes | signoff-11, signoff-15 |
+| Scan | 8 chains shift | 8 of 8 in the routed netlist | 8 of 8, chains as in 1.0; the 5 new flip-flops have no scan | release-1, eco-14 |
+| Coverage | 90% of lines and branches | 99.6% and 99.0% | 99.6% and 99.0% | signoff-11, signoff-15 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | signoff-11, signoff-15 |
+| Hand-off views | GDS, LEF, SS and FF Liberty, pin order | committed under `handoff/`, equal to the rebuilt ones in any clone | committed under `handoff/1.1`, equal to the rebuilt ones; LEF, pins and SDC equal to 1.0 | release-1, signoff-15 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, also with `--release` | signoff-11, signoff-15, signoff-16 |
 
 ## Status
 
@@ -71,27 +72,26 @@ the scan shift simulation and the four-state check passed, and
 from an empty build folder in a clean clone of `32b1542` and gave SIGNOFF
 PASS with 9 of 9 views equal and 18 of 18 recorded figures unchanged.
 
-Release 1.1 is built but not signed off. Its RTL, bench, model and vectors
-are patches in `eco/`, its bench passes with the same coverage and
-mutants as 1.0, and CI runs its function checks beside 1.0's. The change
-is wired on 28 spares of the released database, no cell changed, and only
-the 55 touched nets, with 7 nets next to them, were routed again, on M1 to
-M5 (`eco-10`). Sign-off of 1.1 (`signoff-14`) passes equivalence with the
-patched RTL, `frozen` with the base layers and M6 to M9 kept, timing,
-crossings, gate-level simulation, power, drop, DRC on the drawn windows
-and LVS, but its routing check counts 6 corner-spacing pairs between new
-wires and kept ones, which the router does not check against held wires.
-The causes are in `runs/eco-10.rst`. Holding the kept nets' patches as
-well left the router stuck where a patch blocks a touched net (`eco-11`),
-and freeing the held nets named in the router's violations made the
-rounds grow instead of converge, because the stage's corner test is
-stricter than sign-off's and also compares freed wires that did not move
-(`eco-12`, stopped). At this commit `make eco11`, and with it `make
-signoff-1-1`, runs that stage, which did not converge in `eco-12`;
-`eco-10` at `b375b85` is the last complete 1.1 layout. The 1.1 views and
-record are committed only once the layout passes, and the release run of
-1.1 has not been made. `signoff/pending` lists the three misses of 1.1
-(routing, rebuilt and record) with their figures; 1.0 has none.
+Release 1.1 is signed off, commit `867e0e1`. Its RTL, bench, model and
+vectors are patches in `eco/`, its bench passes with the same coverage
+and mutants as 1.0, and CI runs its function checks beside 1.0's. The
+change is wired on 28 spares of the released database, no cell changed,
+and only the 55 touched nets were routed again, on M2 to M5 (`eco-14`).
+Each round of that route is checked by the router's own checker on the
+patched database against 1.0 over the same box, and the held nets that a
+new marker names are freed for the next round; three rounds left no new
+marker, and the 10 freed nets kept their 1.0 wires. `signoff-15` gave
+SIGNOFF PASS on it with `frozen` keeping the base layers, placement,
+pins, outline, ports and M6 to M9 with V5 to V9, the routing check clean
+and the 1.1 views under `handoff/1.1` equal to the rebuilt ones, and
+recorded the `wuc_1_1` figures; `signoff-16` passed with `--release`. The
+own scripts, the scan shift simulation with unchanged chains and the
+four-state check pass on the final 1.1 database. The earlier attempts
+are recorded: 14 and 6 corner-spacing pairs in `eco-9` and `eco-10`,
+held patches in `eco-11`, a geometric round test that diverged in
+`eco-12`, and blockages at the markers, which fail at a pin's access, in
+`eco-13`. The release run of 1.1 from a clean clone had not finished at this
+commit; its record follows.
 
 Closed: the specification, interface description, change plan and review
 table (`doc/`), the bit-exact reference model and its vectors, the full
@@ -109,9 +109,6 @@ special wires instead.
 
 Open and known limits:
 
-- release 1.1: the routing check's 6 corner-spacing pairs, then the 1.1
-  views, record, `--release` run, own checks and scan shift on the final
-  1.1 database, and its release run from a clean clone;
 - the five flip-flops of 1.1 have no scan input, so full scan no longer
   holds for them and about 86 stuck-at faults cannot be tested by scan
   (integration notes, section 12.3);
@@ -169,5 +166,5 @@ Build products go to `build/`, which can be a link to a cache folder.
 | `constraints/` | SDC of the flow and of the sign-off modes `func` and `shift` |
 | `flow/`, `mk/` | the flow's Tcl scripts and make fragments, the 1.1 ECO among them |
 | `scripts/` | own checks and the CI script |
-| `signoff/` | sign-off configurations of 1.0 and 1.1, locked limits and pending list |
+| `signoff/` | sign-off configurations of 1.0 and 1.1 and the locked limits |
 | `runs/` | table of runs and the record of each decisive run |
