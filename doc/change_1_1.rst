@@ -237,29 +237,31 @@ iterations it takes them up as its own, and it holds the 26 root and trunk
 nets of the trees to their non-default rule of 36 nm spacing on M1 to M3.
 Where a 1.0 trunk via stands 27 nm from a rail, which the LEF's 18 nm
 allows, that gave the 16 clock violations of the 1.0 drill. The touched
-nets are therefore routed in a scratch session read from DEF, in which every
-other net is made a special net with its wires as special wires, so that
-the router sees them only as fixed shapes. The router does not hold new
-wires to the 20 nm convex-corner spacing of M2 and M3 against special
+nets are therefore routed in a scratch session read from DEF, in which
+every other net is made a special net with its wires as special wires, so
+that the router sees them only as fixed shapes. The router does not hold
+new wires to the 20 nm convex-corner spacing of M2 and M3 against special
 wires. Each round's wiring is therefore written into the patched database,
-and the router's own checker runs on it over the region of the touched
-and freed nets, widened by 5 um, and on the 1.0 database over the same
-box. The held nets that a marker absent from 1.0 names are freed: the next
-round, in a fresh session, keeps them as ordinary routed nets, which the
-router checks against its new wires and may move. Held nets named in the
-router's own violations are freed in the same way. A marker that names no
-held net becomes, in a round that frees nothing, a routing blockage for
-the next round, its box widened by 20 nm on each side. Blockages for every
-marker were tried first and failed where the new wire is a pin's access
-between held neighbours (``eco-13``). The first round that
-adds no marker to 1.0 is the result. The held nets' small patches (RECT)
-are read from the DEF text, since the wire iterator leaves them out. The
-wiring
-of the touched nets, and of any freed net that the router changed, is then
-written into the patched database, path by path, and read back from the
-final database to check that it is unchanged. M8 and M9 hold no signal wire, so
-they stay unchanged. The record lists every metal and via layer that
-changed.
+and the router's own checker runs on it over the region of the touched and
+freed nets, widened by 5 um, and on the 1.0 database over the same box. The
+held nets that a marker absent from 1.0 names are freed: the next round, in
+a fresh session, keeps them as ordinary routed nets, which the router
+checks against its new wires and may move. Held nets named in the router's
+own violations are freed in the same way. A marker that names no held net
+becomes, in a round that frees nothing, a routing blockage for the next
+round, its box widened by 20 nm on each side. Blockages for every marker
+were tried first and failed where the new wire is a pin's access between
+held neighbours (``eco-13``). The first round that adds no marker to 1.0 is
+the result. The held nets' small patches (RECT) are read from the DEF text,
+since the wire iterator leaves them out. The wiring of the touched nets,
+and of any freed net that the router changed, is then written into the
+patched database, path by path, and read back from the final database to
+check that it is unchanged. M8 and M9 hold no signal wire, so they stay
+unchanged. The record lists every metal and via layer that changed.
+
+In ``eco-14`` three rounds freed 10 held nets, the router left their
+wires as they were, and only the 55 touched nets carry new wires, on M2
+to M5 and V1 to V4. The record gives every spare used with its reach.
 
 7 Verification
 ==============

@@ -100,3 +100,42 @@ the patched RTL, with STATUS and ``apb_prdata`` known after reset.
 
 The two runs could not be one: the command refuses ``--record`` together
 with ``--release``.
+
+6 Spares Used
+=============
+
+The stage's list of the spares that the change took, with the reach of
+each (the farthest pin of another cell on any of its signal nets, from the
+spare's origin, in um along x and y) and, for a flip-flop, the nearest
+other sink of its clock leaf, measured the same way, copied from
+``eco11_spares.txt``, which ``flow/eco11.tcl`` writes::
+
+   spare              master                 reach_um  farthest pin                                 clock_um
+   spare_14_inv_0     INVx1_ASAP7_75t_R          60.7  spare_39_nor_0/B                                    -
+   spare_33_flop_0    DFFHQNx1_ASAP7_75t_L       30.7  spare_39_inv_1/A                                  1.9
+   spare_33_nor_0     NOR2x1_ASAP7_75t_R         58.9  u_cdc.data_q\[3\]$_DFFE_PP_/QN                      -
+   spare_39_flop_0    DFFHQNx1_ASAP7_75t_L        0.9  spare_39_nand_0/Y                                 1.4
+   spare_39_inv_0     INVx1_ASAP7_75t_R          28.5  spare_40_flop_0/D                                   -
+   spare_39_inv_1     INVx1_ASAP7_75t_R          30.7  spare_33_flop_0/QN                                  -
+   spare_39_nand_0    NAND2x1_ASAP7_75t_R         0.9  spare_39_flop_0/D                                   -
+   spare_39_nor_0     NOR2x1_ASAP7_75t_R         60.7  spare_14_inv_0/Y                                    -
+   spare_39_nor_1     NOR2x1_ASAP7_75t_R          1.2  spare_39_oai_0/A2                                   -
+   spare_39_oai_0     OAI21x1_ASAP7_75t_R         3.9  place2984/Y                                         -
+   spare_40_flop_0    DFFHQNx1_ASAP7_75t_L       28.5  spare_39_inv_0/Y                                  1.2
+   spare_40_inv_0     INVx1_ASAP7_75t_R          13.6  _50482_/Y                                           -
+   spare_40_inv_1     INVx1_ASAP7_75t_R          59.7  spare_44_flop_0/D                                   -
+   spare_40_nand_0    NAND2x1_ASAP7_75t_R        60.3  spare_45_aoi_0/Y                                    -
+   spare_40_oai_0     OAI21x1_ASAP7_75t_R        46.3  place2771/Y                                         -
+   spare_44_aoi_0     AOI21x1_ASAP7_75t_R         8.4  _56484_/B1                                          -
+   spare_44_flop_0    DFFHQNx1_ASAP7_75t_L       59.7  spare_40_inv_1/Y                                  2.8
+   spare_44_inv_0     INVx1_ASAP7_75t_R          15.2  _56448_/B1                                          -
+   spare_44_inv_1     INVx1_ASAP7_75t_R          22.1  _49661_/Y                                           -
+   spare_44_nand_0    NAND2x1_ASAP7_75t_R        14.7  _56492_/B1                                          -
+   spare_44_nand_1    NAND2x1_ASAP7_75t_R         9.2  _56483_/Y                                           -
+   spare_44_nor_0     NOR2x1_ASAP7_75t_R         22.9  _49640_/Y                                           -
+   spare_44_nor_1     NOR2x1_ASAP7_75t_R         16.5  _56491_/Y                                           -
+   spare_44_oai_0     OAI21x1_ASAP7_75t_R        19.5  _56454_/Y                                           -
+   spare_45_aoi_0     AOI21x1_ASAP7_75t_R        60.3  spare_40_nand_0/B                                   -
+   spare_45_flop_0    DFFHQNx1_ASAP7_75t_L        1.2  spare_45_aoi_0/Y                                  8.7
+   spare_45_inv_0     INVx1_ASAP7_75t_R          34.9  _49658_/Y                                           -
+   spare_45_nor_0     NOR2x1_ASAP7_75t_R         26.8  input267/Y                                          -
