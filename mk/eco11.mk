@@ -33,9 +33,12 @@ $(eval $(call flow_stamp,eco11_synth,cat eco/*.patch $(FLOW_SDC) $(wildcard flow
 # ---------------------------------------------------------------------------
 # The layout keeps the 1.0 netlist with the change wired on spares. This
 # netlist, in a variant of its own, is only the reference that sign-off
-# proves the layout against.
-$(ECO11_SYNTH)/1_2_yosys.v: $(FLOW_STAMPS)/eco11_synth.sum
-	$(MAKE) --no-print-directory eco11-src
+# proves the layout against. The patched copy is an order-only
+# prerequisite, since make expands the recipe, and with it the copy's file
+# list, before its first line runs: in an empty build folder that list was
+# empty (release-3).
+$(ECO11_SYNTH)/1_2_yosys.v: $(FLOW_STAMPS)/eco11_synth.sum | $(SRC11_STAMP)
+	@test -n "$(ECO11_RTL)" || { echo "eco11-synth: no patched RTL in $(ECO11_SRC)/rtl" ; exit 1 ; }
 	$(ECO11_SYNTH_ORFS) clean_synth
 	$(ECO11_SYNTH_ORFS) CORNERS= do-yosys-canonicalize do-yosys
 
