@@ -89,8 +89,11 @@ routing check, LVS and the deck's DRC on its drawn windows, the 1.1 views
 under ``handoff/1.1``, the record of its figures, the own scripts, the
 scan shift simulation with the chains of 1.0 and the four-state check
 on the final 1.1 database. Release 1.0 still builds unchanged from an
-empty build folder (``release-2``). The release run of 1.1 from a
-clean clone had not finished at this commit.
+empty build folder (``release-2``). The release run ``release-3``
+built 1.0 and then 1.1 from an empty build folder in a clean clone, and
+gave SIGNOFF PASS for both with every view and recorded figure
+unchanged; its two parts ran as two make targets, the second after a fix
+to the 1.1 synthesis rule at ``25617e5``.
 
 The routing of the change took five recorded attempts on the same spares
 and nets (``eco-9`` to ``eco-13``) before ``eco-14``. The fallback of a full signal

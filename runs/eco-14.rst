@@ -3,9 +3,9 @@
 .. Release 1.1 on spares, held nets freed by the router checker's markers
 .. ===========================================================================
 
-====================================================================
+========================================================================
 eco-14: Release 1.1 on Spares, Rounds Converged on the Checker's Markers
-====================================================================
+========================================================================
 
 1 Run
 =====

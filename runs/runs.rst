@@ -95,6 +95,9 @@ eco-13       ``16e09ea``, stage  ECO route      \-       \-         \-      \-  
 eco-14       ``4c4f2e1``         GDS            +28.5    0          +12.3   \-        0      6,592      55.0%
 signoff-15   ``d4cad86``         sign-off       +28.5    0          +12.3   \-        0      6,592      55.0%
 signoff-16   ``867e0e1``         sign-off       +28.5    0          +12.3   \-        0      6,592      55.0%
+release-3    ``16e09ea`` (1.0),  sign-off       +28.5    0          +12.3   \-        0      6,592      55.0%
+             ``25617e5`` (1.1),
+             clean clone
 ===========  ==================  =============  =======  =========  ======  ========  =====  =========  ======
 
 2 Notes
@@ -157,7 +160,9 @@ router violations at them (its DRC count); ``eco-14`` freed the held nets
 instead and converged in three rounds. Its DRC count is sign-off's
 routing check in ``signoff-15``, which also recorded the ``wuc_1_1``
 figures; ``signoff-16`` is the run with the release bars. The ECO runs'
-slack and hold are those of their sign-off runs.
+slack and hold are those of their sign-off runs. ``release-3`` is the
+release run of 1.1: 1.0 and then 1.1 from an empty build folder in a
+clean clone (record ``release-3``); its figures are those of 1.1.
 
 ``runs/signoff.csv`` holds the main figures of ``signoff-9`` for ``wuc``
 and of ``signoff-15`` for ``wuc_1_1``. It is

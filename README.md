@@ -90,8 +90,15 @@ four-state check pass on the final 1.1 database. The earlier attempts
 are recorded: 14 and 6 corner-spacing pairs in `eco-9` and `eco-10`,
 held patches in `eco-11`, a geometric round test that diverged in
 `eco-12`, and blockages at the markers, which fail at a pin's access, in
-`eco-13`. The release run of 1.1 from a clean clone had not finished at this
-commit; its record follows.
+`eco-13`. The release run `release-3`
+built 1.0 and then 1.1 from an empty build folder in a clean clone with
+an empty `HOME`: 1.0 gave SIGNOFF PASS with 9 of 9 views and 18 of 18
+figures as recorded, and 1.1, at commit `25617e5`, the wiring of
+`eco-14` byte for byte, its views equal to `handoff/1.1`, SIGNOFF PASS
+with 18 of 18 figures as recorded, and the own scripts, scan shift and
+four-state check passing. It ran as two make targets in one clone, the
+second after a fix to the 1.1 synthesis rule that only an empty build
+folder showed (record `release-3`).
 
 Closed: the specification, interface description, change plan and review
 table (`doc/`), the bit-exact reference model and its vectors, the full
