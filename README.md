@@ -107,7 +107,9 @@ constraints by mode with their exception audit, the flow through the
 designed floorplan, pins, power grid on M8 and M9, bit-sliced columns,
 spare cells, scan chains, the designed clock trunk, routing, the ECO
 stage and the GDS, and the 1.0 hand-off views, committed under `handoff/`
-and compared by every sign-off run. The cause of the 18 violations of the
+and compared by every sign-off run; for 1.1 the patched sources, the
+metal-only ECO stage with its checked rounds, its views under
+`handoff/1.1`, its sign-off with the release bars and its release run. The cause of the 18 violations of the
 1.0 drill `eco-7` is found: the router takes kept wires up after its first
 iterations and holds the trees' 26 root and trunk nets to their
 double-spacing rule, which 1.0's trunk vias 27 nm from a rail do not meet
@@ -121,6 +123,11 @@ Open and known limits:
   (integration notes, section 12.3);
 - a touched net is routed whole, so 22 released nets, five clock leaves
   among them, carry new wires in 1.1, and four leaves hold 17 flip-flops;
+- the 1.1 stage's round check compares the router checker's markers with
+  1.0 only over the pins' extent of the touched and freed nets, widened
+  by 5 um; a new wire beyond that box would be seen by sign-off's routing
+  check alone, and a marker that names a net with a non-default rule
+  stops the stage instead of freeing it;
 - the SRAM views are typical only and have no layout, so timing through
   them, their power and the drop at them are estimates, and DRC and LVS
   take them as black boxes;
