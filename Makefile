@@ -20,8 +20,6 @@ FLOW_HOME ?= /opt/orfs/flow
 -include mk/checks.mk
 -include mk/scan.mk
 -include mk/handoff.mk
--include mk/eco11_src.mk
--include mk/eco11.mk
 -include mk/grade.mk
 -include mk/ir.mk
 

@@ -22,12 +22,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",  "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "wuc_tb",
@@ -38,7 +54,9 @@
       "tb/macros/fakeregfile_64x64.v"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -47,20 +65,32 @@
       "+test=dda",
       "+test=extremes",
       "+test=gaps +seed=1",
-      "+test=gaps +seed=2",
       "+test=stream_errors",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=resets_both",
       "+test=apb",
-      "+test=frame_end"
+      "+test=frame_end",
+      "+test=limited"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/wuc_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

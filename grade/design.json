@@ -48,17 +48,14 @@
   "bench": {
     "top": "wuc_tb",
     "files": [
-      "build/eco11/src/tb/wuc_tb.sv",
-      "build/eco11/src/tb/macros/fakeram_256x128.v",
-      "build/eco11/src/tb/macros/fakeram7_64x256.v",
-      "build/eco11/src/tb/macros/fakeregfile_64x64.v"
+      "tb/wuc_tb.sv",
+      "tb/macros/fakeram_256x128.v",
+      "tb/macros/fakeram7_64x256.v",
+      "tb/macros/fakeregfile_64x64.v"
     ],
     "inc": [],
-    "defines": {
-      "WUC_CASES": "\"build/eco11/src/tests/cases/\""
-    },
     "data": [
-      "build/eco11/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -78,7 +75,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco11/src/model/wuc_model.py",
+  "model": "model/wuc_model.py",
   "macros": [
     "fakeram_256x128",
     "fakeram7_64x256",

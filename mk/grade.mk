@@ -3,10 +3,10 @@
 # The 1.1 GHz grade of wuc (release 2.0)
 # ===========================================================================
 
-# The grade starts from the patched sources of release 1.1 and applies its
-# own RTL patch to a copy, so that neither release 1.0's nor 1.1's build
-# reads a file of the grade. Its flow runs the stages of flow.mk under a
-# variant, configuration, constraints and stamps of its own.
+# The grade starts from the block's RTL and applies its own RTL patch to a
+# copy, so that the block's build reads no file of the grade. Its flow runs
+# the stages of flow.mk under a variant, configuration, constraints and
+# stamps of its own.
 GRADE           := 1100mhz
 GRADE_DIR       := build/$(GRADE)
 GRADE_SRC       := $(GRADE_DIR)/src
@@ -37,7 +37,7 @@ GRADE_RESULTS := $(FLOW_WORK)/results/asap7/wuc/$(GRADE)
 define grade_copy
 	@rm -rf $(GRADE_SRC).new
 	@mkdir -p $(GRADE_SRC).new
-	cp -r $(SRC11_DIR)/rtl $(GRADE_SRC).new/
+	cp -r rtl $(GRADE_SRC).new/
 	@for patch_file in $(GRADE_PATCHES) ; do \
 	    echo "patch -p1 < $$patch_file" ; \
 	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
@@ -57,10 +57,10 @@ define grade_copy
 	@touch $(GRADE_STAMP)
 endef
 
-grade-src: $(SRC11_STAMP)
+grade-src:
 	$(grade_copy)
 
-$(GRADE_STAMP): $(SRC11_STAMP) $(GRADE_PATCHES) mk/grade.mk
+$(GRADE_STAMP): $(wildcard rtl/*.v) $(GRADE_PATCHES) mk/grade.mk
 	$(grade_copy)
 
 $(GRADE_RTL_FILES): $(GRADE_STAMP) ;
@@ -94,8 +94,7 @@ grade-trial:
 # ---------------------------------------------------------------------------
 # Bench and four-state check on the grade's RTL
 # ---------------------------------------------------------------------------
-# The grade runs the locked bench of release 1.1 unchanged, from the
-# patched copy that eco11_src.mk writes.
+# The grade runs the block's bench unchanged on its own RTL.
 GRADE_BENCH_DIR     := $(GRADE_DIR)/bench
 GRADE_BENCH_FILES   := $(shell $(GRADE_JSON) '" ".join(d["bench"]["files"])')
 GRADE_BENCH_DEFINES := $(shell $(GRADE_JSON) '" ".join(shlex.quote("-D%s=%s" % item) for item in d["bench"].get("defines", {}).items())')
@@ -104,7 +103,7 @@ GRADE_BENCH_BIN     := $(GRADE_BENCH_DIR)/obj/Vwuc_tb
 
 .PHONY: grade-bench grade-xcheck
 
-$(GRADE_BENCH_BIN): $(GRADE_STAMP) $(SRC11_STAMP) $(GRADE_DESIGN)
+$(GRADE_BENCH_BIN): $(GRADE_STAMP) $(GRADE_DESIGN) $(GRADE_BENCH_FILES)
 	@mkdir -p $(GRADE_BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	    --x-initial unique --x-assign unique $(GRADE_BENCH_DEFINES) \
@@ -129,10 +128,10 @@ grade-bench: $(GRADE_BENCH_BIN)
 	echo "grade-bench: $$failed failed" ; \
 	test $$failed -eq 0
 
-grade-xcheck: $(GRADE_STAMP) $(SRC11_STAMP)
+grade-xcheck: $(GRADE_STAMP)
 	@mkdir -p $(GRADE_BENCH_DIR)
 	iverilog -g2012 -o $(GRADE_BENCH_DIR)/xcheck.vvp -s wuc_xcheck_tb \
-	    $(SRC11_DIR)/tb/wuc_xcheck_tb.v $(GRADE_RTL_FILES) $(filter $(SRC11_DIR)/tb/macros/%,$(GRADE_BENCH_FILES)) $(BENCH_CELLS) \
+	    tb/wuc_xcheck_tb.v $(GRADE_RTL_FILES) $(filter tb/macros/%,$(GRADE_BENCH_FILES)) $(BENCH_CELLS) \
 	    2> $(GRADE_BENCH_DIR)/xcheck_build.log || { cat $(GRADE_BENCH_DIR)/xcheck_build.log; exit 1; }
 	vvp -n $(GRADE_BENCH_DIR)/xcheck.vvp > $(GRADE_BENCH_DIR)/xcheck.log 2>&1; status=$$?; \
 	    grep 'XCHECK' $(GRADE_BENCH_DIR)/xcheck.log; \

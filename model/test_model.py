@@ -137,5 +137,30 @@ check("explicit commit", model.process_stream(maps, [(4096, 0, 0, 0), (2048, 0, 
                                               [(4, 0)]),
       [model.output_word(1, 1, 50, 100, 150)] * 2)
 
+# ---------------------------------------------------------------------------
+# Limited pixels
+# ---------------------------------------------------------------------------
+
+# A diagonal of 1100 blends to 4400: 3812 x 4400 / 4096 = 4094.9 rounds to
+# 4095, and 3813 x 4400 / 4096 = 4096.0 to 4096.
+maps = identity_maps(1100)
+quiet = model.pack_pixel(3812, 0, 3812)
+loud = model.pack_pixel(0, 3813, 0)
+flags = []
+stream = [(1, 0, quiet), (0, 0, loud), (0, 1, quiet), (0, 0, quiet)]
+output = model.process_stream(maps, [(4096, 0, 0, 0)], stream, stats=None, limited=flags)
+check("limited flags", flags, [False, True, False])
+check("limited pixel scaled", output[1], model.output_word(0, 0, 0, 1016, 0))
+
+flags = []
+stream = [(1, 1, loud), (1, 1, quiet), (1, 1, loud)]
+output = model.process_stream(maps, [(2048, 0, 0, 0)], stream, [(6, 1), (1, 2)], limited=flags)
+check("core reset drops flags", flags, [True])
+flags = []
+output = model.process_stream(maps, [(2048, 0, 0, 0)], stream, [(6, 1)], limited=flags)
+check("drained core reset keeps output", len(output), 3)
+check("drained core reset keeps flags", flags, [False, False, True])
+check("drained core reset weights", output[1], model.output_word(1, 1, 1023, 0, 1023))
+
 print("%d passed, %d failed" % (results["passed"], results["failed"]))
 sys.exit(1 if results["failed"] else 0)

@@ -225,18 +225,21 @@ class Frame:
         return self.lines[y]
 
 
-def pixel_levels(coefficient_lines, pixels, stats=None):
-    # Matrix and limiter for the pixels of a line from column 0
+def pixel_levels(coefficient_lines, pixels, stats=None, flags=None):
+    # Matrix and limiter for the pixels of a line from column 0. flags, where
+    # given, gains one entry a pixel, true where the limiter scaled it.
     levels = ([], [], [])
     for x, data in enumerate(pixels):
         coefficients = [values[x] for values in coefficient_lines]
         channels = matrix(coefficients, unpack_pixel(data))
         limited = limiter(channels)
+        t = limiter_bin(channels)
         if stats is not None:
             matrix_statistics(coefficients, unpack_pixel(data), stats)
-            t = limiter_bin(channels)
             if t is not None:
                 stats["limiter_bins"][t] += 1
+        if flags is not None:
+            flags.append(t is not None)
         for channel in range(3):
             levels[channel].append(limited[channel])
     return levels
@@ -287,6 +290,7 @@ class StreamProcessor:
         self.committed = self.weight_sets[0]
         self.next_set = 1
         self.output = []
+        self.limited = []
         self.frame = None
         self.line = []
         self.above = None
@@ -307,6 +311,13 @@ class StreamProcessor:
     def core_reset(self):
         self.end_frame()
         self.output.clear()
+        self.limited.clear()
+        self.committed = RESET_WEIGHTS
+        self.count("core_resets")
+
+    def drained_core_reset(self):
+        # The input pauses and the pixel path drains first, so no output is lost
+        self.end_frame()
         self.committed = RESET_WEIGHTS
         self.count("core_resets")
 
@@ -328,7 +339,8 @@ class StreamProcessor:
         if not self.line:
             return
         coefficient_lines = self.frame.coefficients(self.y)
-        levels = pixel_levels(coefficient_lines, [entry[2] for entry in self.line], self.stats)
+        levels = pixel_levels(coefficient_lines, [entry[2] for entry in self.line], self.stats,
+                              self.limited)
         above = self.above or (None, None, None)
         results = [dither_line(levels[channel], above[channel], self.stats)
                    for channel in range(3)]
@@ -379,11 +391,14 @@ class StreamProcessor:
         return self.output
 
 
-def process_stream(maps, weight_sets, stream, events=(), programmed_rows=NODES, stats=None):
+def process_stream(maps, weight_sets, stream, events=(), programmed_rows=NODES, stats=None,
+                   limited=None):
     """Return the output words after the last core reset.
 
     stream is a list of (tuser, tlast, data) and events a list of
     (kind, input index), performed just before that input is presented.
+    limited, where given, receives one flag for each output word, true
+    where the headroom limiter scaled that pixel (STATUS bit 5, LIMITED).
     """
     pending = {}
     for kind, index in events:
@@ -397,6 +412,11 @@ def process_stream(maps, weight_sets, stream, events=(), programmed_rows=NODES, 
                 processor.core_reset()
             elif kind == 4:
                 processor.commit()
+            elif kind == 6:
+                processor.drained_core_reset()
         processor.pixel(tuser, tlast, data)
 
-    return processor.finish()
+    output = processor.finish()
+    if limited is not None:
+        limited.extend(processor.limited)
+    return output

@@ -55,14 +55,14 @@ module wuc #(
     wire         ack;
     wire         busy;
     wire [8:0]   ack_data;
-    wire [2:0]   apb_sticky;
+    wire [3:0]   apb_sticky;
     wire         apb_in_frame;
 
     wire         frame_start;
     wire         line_start;
     wire [10:0]  line_index;
-    wire [2:0]   status_clear;
-    wire [2:0]   status_sticky;
+    wire [3:0]   status_clear;
+    wire [3:0]   status_sticky;
     wire         status_in_frame;
 
     wire         weight_commit;
@@ -99,6 +99,7 @@ module wuc #(
     wire [12:0]  limiter_r;
     wire [12:0]  limiter_g;
     wire [12:0]  limiter_b;
+    wire         limited;
 
     wire         dither_valid;
     wire         dither_user;
@@ -214,6 +215,7 @@ module wuc #(
         .s_axis_tuser    (s_axis_tuser),
         .s_axis_tlast    (s_axis_tlast),
         .s_axis_tready   (s_axis_tready),
+        .limited         (limited),
         .frame_start     (frame_start),
         .line_start      (line_start),
         .line_index      (line_index),
@@ -263,7 +265,8 @@ module wuc #(
         .out_tag   (limiter_tag),
         .out_r     (limiter_r),
         .out_g     (limiter_g),
-        .out_b     (limiter_b)
+        .out_b     (limiter_b),
+        .limited   (limited)
     );
 
     wuc_dither u_dither (

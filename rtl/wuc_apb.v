@@ -24,7 +24,7 @@ module wuc_apb (
     input  wire         ack,
     input  wire         busy,
     input  wire [8:0]   ack_data,
-    input  wire [2:0]   apb_sticky,
+    input  wire [3:0]   apb_sticky,
     input  wire         apb_in_frame
 );
 
@@ -47,7 +47,7 @@ module wuc_apb (
     localparam [9:0] ADDR_MAP_DATA3     = 10'h010;
     localparam [9:0] ADDR_MAP_COMMIT    = 10'h011;
 
-    localparam [31:0] BLOCK_ID = 32'h5755_4301;
+    localparam [31:0] BLOCK_ID = 32'h5755_4302;
 
     localparam [1:0] CMD_MAP    = 2'd0;
     localparam [1:0] CMD_WEIGHT = 2'd1;
@@ -64,7 +64,7 @@ module wuc_apb (
     reg         wait_q;
     reg         req_q;
     reg [1:0]   cmd_q;
-    reg [2:0]   clear_q;
+    reg [3:0]   clear_q;
     reg [117:0] req_data_q;
     reg [12:0]  weight0_q;
     reg [12:0]  weight1_q;
@@ -145,13 +145,13 @@ module wuc_apb (
     always @(posedge pclk) begin
         if (start) begin
             cmd_q   <= start_cmd;
-            clear_q <= apb_pwdata[4:2];
+            clear_q <= apb_pwdata[5:2];
         end
     end
 
     // Staging of the command data, held until the next request is raised
     wire [1:0] raise_cmd   = start ? start_cmd : cmd_q;
-    wire [2:0] raise_clear = start ? apb_pwdata[4:2] : clear_q;
+    wire [3:0] raise_clear = start ? apb_pwdata[5:2] : clear_q;
 
     always @(posedge pclk) begin
         if (raise) begin
@@ -161,7 +161,7 @@ module wuc_apb (
                 CMD_WEIGHT:
                     req_data_q <= {66'd0, weight3_q, weight2_q, weight1_q, weight0_q};
                 default:
-                    req_data_q <= {115'd0, raise_clear};
+                    req_data_q <= {114'd0, raise_clear};
             endcase
         end
     end
@@ -213,7 +213,7 @@ module wuc_apb (
     end
 
     // Read mux
-    wire [4:0] status_bits = core_reset_flag ? 5'b00001 : {apb_sticky, apb_in_frame, 1'b0};
+    wire [5:0] status_bits = core_reset_flag ? 6'b000001 : {apb_sticky, apb_in_frame, 1'b0};
 
     reg [31:0] read_data;
 
@@ -222,7 +222,7 @@ module wuc_apb (
         if (sel_id)
             read_data = BLOCK_ID;
         if (sel_status)
-            read_data[4:0] = status_bits;
+            read_data[5:0] = status_bits;
         if (sel_weight0)
             read_data[12:0] = weight0_q;
         if (sel_weight1)

@@ -13,11 +13,13 @@ module wuc_axis_in (
     input  wire        s_axis_tlast,
     output wire        s_axis_tready,
 
+    input  wire        limited,
+
     output wire        frame_start,
     output wire        line_start,
     output wire [10:0] line_index,
-    input  wire [2:0]  status_clear,
-    output wire [2:0]  status_sticky,
+    input  wire [3:0]  status_clear,
+    output wire [3:0]  status_sticky,
     output wire        status_in_frame,
 
     output wire        pixel_enter,
@@ -50,7 +52,7 @@ module wuc_axis_in (
     reg        ready_q;
     reg        held_q;
     reg [7:0]  window_count_q;
-    reg [2:0]  sticky_q;
+    reg [3:0]  sticky_q;
     reg        line_start_q;
     reg [10:0] line_index_q;
 
@@ -222,11 +224,11 @@ module wuc_axis_in (
     // Sticky status
     // =======================================================================
 
-    wire [2:0] status_set = {early, line_error, discarded};
+    wire [3:0] status_set = {limited, early, line_error, discarded};
 
     always @(posedge clk) begin
         if (core_rst) begin
-            sticky_q <= 3'd0;
+            sticky_q <= 4'd0;
         end else begin
             sticky_q <= (sticky_q & ~status_clear) | status_set;
         end

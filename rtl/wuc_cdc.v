@@ -17,8 +17,8 @@ module wuc_cdc (
     input  wire         map_wr_done,
     output wire         weight_commit,
     output wire [51:0]  weight_data,
-    output wire [2:0]   status_clear,
-    input  wire [2:0]   status_sticky,
+    output wire [3:0]   status_clear,
+    input  wire [3:0]   status_sticky,
     input  wire         status_in_frame,
     input  wire [8:0]   blend_cycles,
 
@@ -33,7 +33,7 @@ module wuc_cdc (
     output wire         ack,
     output wire         busy,
     output wire [8:0]   ack_data,
-    output wire [2:0]   apb_sticky,
+    output wire [3:0]   apb_sticky,
     output wire         apb_in_frame
 );
 
@@ -98,7 +98,7 @@ module wuc_cdc (
     reg [117:0] data_q;
     reg         map_wr_req_q;
     reg         weight_commit_q;
-    reg [2:0]   status_clear_q;
+    reg [3:0]   status_clear_q;
     reg [8:0]   ack_data_q;
 
     wire capture = ~busy_q & core_req;
@@ -145,10 +145,10 @@ module wuc_cdc (
     always @(posedge clk) begin
         if (core_rst) begin
             weight_commit_q <= 1'b0;
-            status_clear_q  <= 3'b000;
+            status_clear_q  <= 4'b0000;
         end else begin
             weight_commit_q <= issue_q && cmd_q == CMD_WEIGHT;
-            status_clear_q  <= (issue_q && cmd_q == CMD_STATUS) ? data_q[2:0] : 3'b000;
+            status_clear_q  <= (issue_q && cmd_q == CMD_STATUS) ? data_q[3:0] : 4'b0000;
         end
     end
 
@@ -185,15 +185,16 @@ module wuc_cdc (
     assign ack      = handshake_sync[0];
     assign ack_data = ack_data_q;
 
-    wire [3:0] status_sync;
+    // LIMITED takes bit 4, so that the other bits keep their 1.0 places
+    wire [4:0] status_sync;
 
-    wuc_sync #(.WIDTH(4)) u_status_sync (
+    wuc_sync #(.WIDTH(5)) u_status_sync (
         .clk (pclk),
-        .d   ({status_in_frame, status_sticky}),
+        .d   ({status_sticky[3], status_in_frame, status_sticky[2:0]}),
         .q   (status_sync)
     );
 
     assign apb_in_frame = status_sync[3];
-    assign apb_sticky   = status_sync[2:0];
+    assign apb_sticky   = {status_sync[4], status_sync[2:0]};
 
 endmodule

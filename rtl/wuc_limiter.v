@@ -17,7 +17,9 @@ module wuc_limiter (
     output wire [3:0]  out_tag,
     output wire [12:0] out_r,
     output wire [12:0] out_g,
-    output wire [12:0] out_b
+    output wire [12:0] out_b,
+
+    output wire        limited
 );
 
     // =======================================================================
@@ -210,5 +212,8 @@ module wuc_limiter (
     assign out_r     = s8_scaled_r_q;
     assign out_g     = s8_scaled_g_q;
     assign out_b     = s8_scaled_b_q;
+
+    // A scale below 65536 marks a pixel with a channel over full scale
+    assign limited = s6_valid_q & ~s6_scale_q[16];
 
 endmodule

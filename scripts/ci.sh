@@ -27,17 +27,13 @@ signoff_verdict() {
     grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)' "$1" && ! grep -qE '^SIGNOFF (FAIL|ERROR)' "$1"
 }
 
-# Patched sources of release 1.1 and of the 1.1 GHz grade, made before
-# anything reads them
-make --no-print-directory eco11-src > build/ci/eco11-src.log 2>&1
-record eco11-src $?
-
+# Patched sources of the 1.1 GHz grade, made before anything reads them
 make --no-print-directory grade-src > build/ci/grade-src.log 2>&1
 record grade-src $?
 
 # The grade's flow through placement, in the background beside the function
-# checks. Release 1.0's flow inputs are frozen, and its release runs show
-# it, so CI runs the grade's flow in its place.
+# checks. The block's own flow differs from it only in the grade's RTL
+# patch, constraints and settings, so CI runs the grade's in its place.
 ( make --no-print-directory grade-ci-flow > build/ci/flow.log 2>&1 ) &
 flow_pid=$!
 
@@ -57,25 +53,6 @@ record function $?
 # Four-state check of the control outputs
 make --no-print-directory xcheck > build/ci/xcheck.log 2>&1
 record xcheck $?
-
-# Release 1.1 on the patched copy
-# These follow the 1.0 checks rather than run beside them, since the flow
-# holds eight of the fifteen cores. Both sets together take about as long
-# as the flow.
-make --no-print-directory eco11-vectors > build/ci/vectors-1-1.log 2>&1
-record vectors-1-1 $?
-
-signoff run signoff/wuc_1_1.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function-1-1 > build/ci/function-1-1.log 2>&1
-status=$?
-[ $status -eq 0 ] && signoff_verdict build/ci/function-1-1.log
-record function-1-1 $?
-
-make --no-print-directory eco11-xcheck > build/ci/xcheck-1-1.log 2>&1
-record xcheck-1-1 $?
-
-# The ECO route's comparison of checker markers, on written cases
-python3 flow/test_eco11_markers.py > build/ci/eco11-markers.log 2>&1
-record eco11-markers $?
 
 # The 1.1 GHz grade on its own RTL, at its clock and, for coverage and
 # mutants while the locked bench's limited run stands open at 0.909 ns, at

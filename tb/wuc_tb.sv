@@ -5,6 +5,11 @@
 
 `timescale 1ns/1ps
 
+// Folder of the test vectors, from the working directory
+`ifndef WUC_CASES
+`define WUC_CASES "tests/cases/"
+`endif
+
 module wuc_tb;
 
     // =======================================================================
@@ -14,6 +19,8 @@ module wuc_tb;
     localparam int  MAX_IN        = 1 << 19;
     localparam int  MAX_OUT       = 1 << 19;
     localparam int  MAX_EVENTS    = 1024;
+    localparam int  MAX_LIMITED   = 1 << 16;
+    localparam int  MAX_TRIALS    = 64;
     localparam int  MAX_FRAMES    = 256;
     localparam int  MAX_ERRORS    = 10;
 
@@ -26,6 +33,8 @@ module wuc_tb;
     localparam int  LATENCY_LIMIT = 14;
     localparam int  BLEND_LIMIT   = 216;
     localparam int  BLEND_FLOOR   = 96;
+    localparam int  LIMITER_LEAD  = 5;
+    localparam int  LIMITED_INPUT = 3813;
 
     localparam real PCLK_NS       = 5.0;
     localparam real PCLK_PHASE_NS = 0.35;
@@ -54,18 +63,22 @@ module wuc_tb;
     localparam logic [11:0] MAP_DATA3     = 12'h040;
     localparam logic [11:0] MAP_COMMIT    = 12'h044;
 
-    localparam logic [31:0] ID_VALUE      = 32'h5755_4301;
+    localparam logic [31:0] ID_VALUE      = 32'h5755_4302;
 
     // Sticky bits, numbered from STATUS bit 2
     localparam int DISCARD     = 0;
     localparam int LINE_ERROR  = 1;
     localparam int EARLY_FRAME = 2;
+    localparam int LIMITED     = 3;
+    localparam int STICKY_BITS = 4;
 
     // Event kinds
-    localparam int EV_CORE   = 1;
-    localparam int EV_APB    = 2;
-    localparam int EV_BOTH   = 3;
-    localparam int EV_WEIGHT = 4;
+    localparam int EV_CORE    = 1;
+    localparam int EV_APB     = 2;
+    localparam int EV_BOTH    = 3;
+    localparam int EV_WEIGHT  = 4;
+    localparam int EV_PAUSE   = 5;
+    localparam int EV_DRAINED = 6;
 
     // =======================================================================
     // Device under test
@@ -155,6 +168,12 @@ module wuc_tb;
         return int'(random32() % 32'(limit));
     endfunction
 
+    function automatic void seed_random(int value);
+        rng = 32'h9E37_79B9 ^ (32'(value) * 32'h0001_0DCD);
+        if (rng == 0)
+            rng = 32'h1;
+    endfunction
+
     function automatic bit is_test(string name);
         return test_name == name;
     endfunction
@@ -230,12 +249,14 @@ module wuc_tb;
     logic [63:0]  in_mem     [0:MAX_IN-1];
     logic [63:0]  out_mem    [0:MAX_OUT-1];
     logic [31:0]  event_mem  [0:MAX_EVENTS-1];
+    logic [63:0]  limited_mem [0:MAX_LIMITED-1];
 
     int n_in        = 0;
     int n_out       = 0;
     int n_frames    = 0;
     int n_rows      = 0;
     int n_events    = 0;
+    int n_limited   = 0;
     bit packed_form = 1'b0;
     int in_pixels   = 0;
     int out_pixels  = 0;
@@ -258,7 +279,7 @@ module wuc_tb;
 
     task automatic load_case();
         string dir;
-        dir = {"tests/cases/", test_name, "/"};
+        dir = {`WUC_CASES, test_name, "/"};
 
         for (int i = 0; i < 8; i++)
             len_mem[i] = 32'hFFFF_FFFF;
@@ -273,11 +294,12 @@ module wuc_tb;
         n_rows   = int'(len_mem[3]);
         n_events = int'(len_mem[4]);
         packed_form = len_mem[5] == 32'd1;
+        n_limited = int'(len_mem[6]);
         if (n_in < 1 || n_in > MAX_IN || n_out < 1 || n_out > MAX_OUT || n_frames < 1
             || n_frames > MAX_FRAMES || n_rows < 1 || n_rows > 16 || n_events > MAX_EVENTS
-            || len_mem[5] > 32'd1 || (packed_form && n_events > 0)) begin
-            fail($sformatf("len.hex out of range: %0d %0d %0d %0d %0d %0d",
-                           n_in, n_out, n_frames, n_rows, n_events, len_mem[5]));
+            || len_mem[5] > 32'd1 || (packed_form && n_events > 0) || len_mem[6] > MAX_LIMITED) begin
+            fail($sformatf("len.hex out of range: %0d %0d %0d %0d %0d %0d %0d",
+                           n_in, n_out, n_frames, n_rows, n_events, len_mem[5], len_mem[6]));
             $finish;
         end
 
@@ -295,9 +317,14 @@ module wuc_tb;
             event_mem[n_events-1] = 32'hFFFF_FFFF;
             $readmemh({dir, "events.hex"}, event_mem, 0, n_events - 1);
         end
+        if (n_limited > 0) begin
+            limited_mem[n_limited-1] = {64{1'b1}};
+            $readmemh({dir, "limited.hex"}, limited_mem, 0, n_limited - 1);
+        end
         if (map_mem[1023] == {108{1'b1}} || weight_mem[n_frames-1] == {52{1'b1}}
             || in_mem[n_in-1] == {64{1'b1}} || out_mem[n_out-1] == {64{1'b1}}
-            || (n_events > 0 && event_mem[n_events-1] == 32'hFFFF_FFFF)) begin
+            || (n_events > 0 && event_mem[n_events-1] == 32'hFFFF_FFFF)
+            || (n_limited > 0 && limited_mem[n_limited-1] == {64{1'b1}})) begin
             fail({"a file in ", dir, " is missing or shorter than len.hex says"});
             $finish;
         end
@@ -320,9 +347,18 @@ module wuc_tb;
         for (int i = 0; i < n_events; i++) begin
             int kind;
             kind = int'(event_mem[i][31:28]);
-            if (kind < EV_CORE || kind > EV_WEIGHT || int'(event_mem[i][27:0]) >= n_in
+            if (kind < EV_CORE || kind > EV_DRAINED || int'(event_mem[i][27:0]) >= n_in
                 || (i > 0 && event_mem[i][27:0] < event_mem[i-1][27:0])) begin
                 fail($sformatf("events.hex entry %0d is not valid: %08h", i, event_mem[i]));
+                $finish;
+            end
+        end
+
+        // Runs of limited pixels, in order and inside the expected output
+        for (int i = 0; i < n_limited; i++) begin
+            if (limited_mem[i][31:0] < 1 || limited_mem[i][63:32] + limited_mem[i][31:0] > 64'(out_pixels)
+                || (i > 0 && limited_mem[i][63:32] < limited_mem[i-1][63:32] + limited_mem[i-1][31:0])) begin
+                fail($sformatf("limited.hex entry %0d is not valid: %h", i, limited_mem[i]));
                 $finish;
             end
         end
@@ -336,22 +372,30 @@ module wuc_tb;
     // bit as an interval from its request to its completion
     localparam int HISTORY = 64;
 
-    real sticky_time  [0:2][0:HISTORY-1];
-    int  sticky_count [0:2];
-    real clear_from   [0:2];
-    real clear_to     [0:2];
-    bit  clear_by_write [0:2];
-    int  sticky_set_checks   [0:2];
-    int  sticky_clear_checks [0:2];
+    real sticky_time  [0:STICKY_BITS-1][0:HISTORY-1];
+    int  sticky_count [0:STICKY_BITS-1];
+    real clear_from   [0:STICKY_BITS-1];
+    real clear_to     [0:STICKY_BITS-1];
+    bit  clear_by_write [0:STICKY_BITS-1];
+    int  sticky_set_checks   [0:STICKY_BITS-1];
+    int  sticky_clear_checks [0:STICKY_BITS-1];
+
+    // Latest stage-6 time of an output pixel that was not compared, whose
+    // limiting the bench does not know
+    real limited_unknown = -NEVER;
 
     bit  in_frame_model   = 1'b0;
     real in_frame_changed = 0.0;
     real rst_fall_time    = 0.0;
     real rst_rise_time    = -1.0;
 
-    function automatic void note_sticky(int bit_index);
-        sticky_time[bit_index][sticky_count[bit_index] % HISTORY] = $realtime;
+    function automatic void note_sticky_at(int bit_index, real t);
+        sticky_time[bit_index][sticky_count[bit_index] % HISTORY] = t;
         sticky_count[bit_index]++;
+    endfunction
+
+    function automatic void note_sticky(int bit_index);
+        note_sticky_at(bit_index, $realtime);
     endfunction
 
     function automatic void set_in_frame(bit value);
@@ -384,13 +428,15 @@ module wuc_tb;
         core_high = rst_rise_time >= 0.0 && rst_rise_time <= t - FLAG_FALL_NS
                     && (rst_fall_time < rst_rise_time || rst_fall_time > t);
 
-        if (value[31:5] != 0)
-            fail($sformatf("STATUS reads %08h, bits 31:5 not zero", value));
+        if (value[31:6] != 0)
+            fail($sformatf("STATUS reads %08h, bits 31:6 not zero", value));
         if (core_low && !value[0])
             fail($sformatf("STATUS reads %08h, CORE_RESET clear while rst_n is low", value));
         if (core_high && value[0])
             fail($sformatf("STATUS reads %08h, CORE_RESET set %0.1f ns after rst_n rose",
                            value, t - rst_rise_time));
+        if (value[0] && value[5])
+            fail($sformatf("STATUS reads %08h, LIMITED set while CORE_RESET is set", value));
         if (value[0]) begin
             if (value[4:1] != 0 && rst_fall_time <= t - SYNC_NS && rst_rise_time < rst_fall_time)
                 fail($sformatf("STATUS reads %08h, other bits not zero %0.1f ns into the core reset",
@@ -403,13 +449,14 @@ module wuc_tb;
         if (t - in_frame_changed > SYNC_NS && in_frame_changed < t && value[1] != in_frame_model)
             fail($sformatf("STATUS reads %08h, IN_FRAME should be %0d", value, in_frame_model));
 
-        for (int b = 0; b < 3; b++) begin
+        for (int b = 0; b < STICKY_BITS; b++) begin
             real last_error;
             bit  must_set;
             bit  must_clear;
             last_error = last_sticky_before(b, t - SYNC_NS);
             must_set   = last_error > clear_to[b];
-            must_clear = last_sticky(b) < clear_from[b] && clear_to[b] < t - SYNC_NS;
+            must_clear = last_sticky(b) < clear_from[b] && clear_to[b] < t - SYNC_NS
+                         && (b != LIMITED || limited_unknown < clear_from[b]);
             if (must_set) begin
                 sticky_set_checks[b]++;
                 if (!value[b+2])
@@ -427,9 +474,10 @@ module wuc_tb;
 
     function automatic string sticky_name(int bit_index);
         case (bit_index)
-            DISCARD:    return "DISCARD";
-            LINE_ERROR: return "LINE_ERROR";
-            default:    return "EARLY_FRAME";
+            DISCARD:     return "DISCARD";
+            LINE_ERROR:  return "LINE_ERROR";
+            EARLY_FRAME: return "EARLY_FRAME";
+            default:     return "LIMITED";
         endcase
     endfunction
 
@@ -452,6 +500,7 @@ module wuc_tb;
     bit            core_armed     = 1'b0;
     int            path_cycle [$];
     logic [1:0]    path_tags  [$];
+    logic [35:0]   path_pixel [$];
 
     // Source
     bit            stream_on       = 1'b0;
@@ -472,6 +521,8 @@ module wuc_tb;
     int            core_resets_due = 0;
     bit            core_events     = 1'b0;
     bit            gaps_run        = 1'b0;
+    bit            own_stream      = 1'b0;
+    logic [39:0]   own_beats [$];
 
     // Output side
     bit            compare_armed   = 1'b0;
@@ -487,6 +538,8 @@ module wuc_tb;
     int            worst_line      = 0;
     int            worst_latency   = 0;
     int            outputs_seen    = 0;
+    int            limited_entry   = 0;
+    int            passes          = 1;
 
     function automatic void start_window(bit early, int start);
         stream_state = S_WINDOW;
@@ -506,6 +559,7 @@ module wuc_tb;
     function automatic logic accept_pixel(logic [39:0] pixel, int at_cycle);
         path_cycle.push_back(at_cycle);
         path_tags.push_back(pixel[37:36]);
+        path_pixel.push_back(pixel[35:0]);
         if (pixel[36] != (column == LINE_PIXELS - 1)) begin
             note_sticky(LINE_ERROR);
             end_frame();
@@ -599,13 +653,16 @@ module wuc_tb;
     function automatic void check_output(logic [31:0] word);
         int   latency;
         logic [1:0] tags;
+        logic [35:0] pixel;
 
         outputs_seen++;
+        pixel = '0;
         if (path_cycle.size() == 0) begin
             fail($sformatf("output pixel %08h without an input pixel in the path", word));
         end else begin
             latency = cycle - path_cycle.pop_front();
             tags    = path_tags.pop_front();
+            pixel   = path_pixel.pop_front();
             if (latency != LATENCY)
                 fail($sformatf("output pixel %08h left %0d cycles after its transfer, expected %0d",
                                word, latency, LATENCY));
@@ -616,12 +673,31 @@ module wuc_tb;
                 worst_latency = latency;
         end
 
+        // The bench's own pixels after the stream of the limited case are
+        // not compared. Under that case's matrix a channel of LIMITED_INPUT
+        // or more is over full scale.
+        if (own_stream) begin
+            if (int'(pixel[35:24]) >= LIMITED_INPUT || int'(pixel[23:12]) >= LIMITED_INPUT
+                || int'(pixel[11:0]) >= LIMITED_INPUT)
+                note_sticky_at(LIMITED, $realtime - real'(LIMITER_LEAD) * period_ns);
+            return;
+        end
+
         // With core resets in the run, comparison starts at the first frame
         // after the last of them; otherwise at the first output pixel.
         if (!compare_on && compare_armed && core_resets_due == 0 && (word[31] || !core_events))
             compare_on = 1'b1;
-        if (!compare_on)
+        if (!compare_on) begin
+            limited_unknown = $realtime - real'(LIMITER_LEAD) * period_ns;
             return;
+        end
+
+        // LIMITED was set when this pixel left limiter stage 6
+        while (limited_entry < n_limited
+               && 64'(out_index % out_pixels) >= limited_mem[limited_entry][63:32] + limited_mem[limited_entry][31:0])
+            limited_entry++;
+        if (limited_entry < n_limited && 64'(out_index % out_pixels) >= limited_mem[limited_entry][63:32])
+            note_sticky_at(LIMITED, $realtime - real'(LIMITER_LEAD) * period_ns);
 
         if (word[31]) begin
             out_frames++;
@@ -679,8 +755,9 @@ module wuc_tb;
                 stream_state = S_RESET;
                 path_cycle.delete();
                 path_tags.delete();
+                path_pixel.delete();
                 set_in_frame(1'b0);
-                for (int b = 0; b < 3; b++) begin
+                for (int b = 0; b < STICKY_BITS; b++) begin
                     clear_from[b]     = $realtime - 5.0;
                     clear_to[b]       = NEVER;
                     clear_by_write[b] = 1'b0;
@@ -692,7 +769,7 @@ module wuc_tb;
             if (stream_state == S_RESET) begin
                 stream_state   = S_BETWEEN;
                 ready_expected = 1'b0;
-                for (int b = 0; b < 3; b++)
+                for (int b = 0; b < STICKY_BITS; b++)
                     clear_to[b] = $realtime;
             end
             if (ready !== ready_expected)
@@ -776,7 +853,11 @@ module wuc_tb;
         end
 
         if (!beat_valid) begin
-            if (traffic_mode != 0) begin
+            if (own_beats.size() > 0) begin
+                beat           = own_beats.pop_front();
+                beat_valid     = 1'b1;
+                beat_is_stream = 1'b0;
+            end else if (traffic_mode != 0) begin
                 if (random_below(8) != 0) begin
                     beat           = '0;
                     beat[35:0]     = {random32(), 4'(random32())};
@@ -1009,17 +1090,17 @@ module wuc_tb;
     // Register sequences
     // =======================================================================
 
-    task automatic status_clear(input logic [2:0] bits, output bit error);
+    task automatic status_clear(input logic [3:0] bits, output bit error);
         real start;
         start = $realtime;
-        for (int b = 0; b < 3; b++)
+        for (int b = 0; b < STICKY_BITS; b++)
             if (bits[b]) begin
                 clear_from[b]     = start;
                 clear_to[b]       = NEVER;
                 clear_by_write[b] = 1'b1;
             end
-        apb_write(STATUS, {27'd0, bits, 2'b11}, error);
-        for (int b = 0; b < 3; b++)
+        apb_write(STATUS, {26'd0, bits, 2'b11}, error);
+        for (int b = 0; b < STICKY_BITS; b++)
             if (bits[b])
                 clear_to[b] = $realtime;
     endtask
@@ -1109,7 +1190,8 @@ module wuc_tb;
         weights = weight_mem[0];
         sets    = 1;
         for (int i = 0; i < n_events; i++) begin
-            if (event_mem[i][31:28] == 4'(EV_CORE) || event_mem[i][31:28] == 4'(EV_BOTH))
+            if (event_mem[i][31:28] == 4'(EV_CORE) || event_mem[i][31:28] == 4'(EV_BOTH)
+                || event_mem[i][31:28] == 4'(EV_DRAINED))
                 weights = 52'd4096;
             if (event_mem[i][31:28] == 4'(EV_WEIGHT) && sets < n_frames) begin
                 weights = weight_mem[sets];
@@ -1271,12 +1353,16 @@ module wuc_tb;
             #(0.1);
     endtask
 
+    function automatic real first_edge_after(real rise);
+        return PCLK_PHASE_NS + PCLK_NS / 2.0
+               + PCLK_NS * $floor((rise - PCLK_PHASE_NS - PCLK_NS / 2.0) / PCLK_NS + 1.0);
+    endfunction
+
     // Returns just before the pclk falling edge at which the master drives
     // a setup phase whose edge is the first one after a reset rises
     task automatic wait_first_cycle_after(input real rise);
         real first_edge;
-        first_edge = PCLK_PHASE_NS + PCLK_NS / 2.0
-                     + PCLK_NS * $floor((rise - PCLK_PHASE_NS - PCLK_NS / 2.0) / PCLK_NS + 1.0);
+        first_edge = first_edge_after(rise);
         if (first_edge - PCLK_NS / 2.0 - 0.2 > $realtime)
             #(first_edge - PCLK_NS / 2.0 - 0.2 - $realtime);
     endtask
@@ -1377,7 +1463,7 @@ module wuc_tb;
             accesses_after_core_reset(apb);
         end else begin
             wait_first_cycle_after(apb_fall_time + APB_RESET_NS);
-            status_clear(3'b111, error);
+            status_clear(4'b1111, error);
             if (error)
                 fail("STATUS write in the first cycle after presetn ended with apb_pslverr");
         end
@@ -1440,6 +1526,12 @@ module wuc_tb;
                                         map_mem[grid * 256 + node], '0, 1'b0);
                     core_resets_due--;
                 end
+                EV_PAUSE: begin
+                    limited_pause();
+                end
+                EV_DRAINED: begin
+                    limited_core_reset();
+                end
                 default: begin
                     commit_next_set();
                     source_hold = 1'b0;
@@ -1450,9 +1542,13 @@ module wuc_tb;
         end
     end
 
-    // The source waits with entry k until the core reset has fallen
+    // The source waits with entry k until the core reset has fallen, except
+    // where a step holds it through the reset
+    bit hold_through_reset = 1'b0;
+
     always @(negedge rst_n)
-        source_hold = 1'b0;
+        if (!hold_through_reset)
+            source_hold = 1'b0;
 
     // A core-bound read is in flight when presetn falls. The master holds
     // it through the reset, and the slave must serve it afterwards.
@@ -1651,7 +1747,7 @@ module wuc_tb;
         rst_rise_time = $realtime;
         wait_core_flag_clear();
         read_expect(BLEND_CYCLES, 32'd0);
-        status_clear(3'b111, error);
+        status_clear(4'b1111, error);
         if (error)
             fail("STATUS write after the core reset ended with apb_pslverr");
     endtask
@@ -1821,12 +1917,613 @@ module wuc_tb;
             bit          error;
             lock_apb();
             read_status(value);
-            if (value[4:2] != 0)
-                status_clear(value[4:2], error);
+            if (value[5:2] != 0)
+                status_clear(value[5:2], error);
             unlock_apb();
             repeat (10 + random_below(30))
                 @(posedge pclk);
         end
+    endtask
+
+    // =======================================================================
+    // Run: limited
+    // =======================================================================
+
+    // The case holds the input at kind 5 events. The first two follow a
+    // frame without a limited pixel and one with a single limited pixel,
+    // the next ones come before each sweep trial and after the last, and
+    // the final one follows the frame ahead of the presetn step. The kind 6
+    // event is the core reset.
+    int  pauses         = 0;
+    int  pauses_done    = 0;
+    int  sweep_trials   = 0;
+    int  trials_done    = 0;
+    int  drained_resets = 0;
+    int  presetn_steps  = 0;
+    real trial_setup    [0:MAX_TRIALS-1];
+    real trial_set      [0:MAX_TRIALS-1];
+    bit  trial_limited  [0:MAX_TRIALS-1];
+
+    // The first trial sets both bits this many cycles ahead of the setup
+    // edge of the STATUS write, and each later trial one cycle later.
+    localparam int SWEEP_AHEAD = 3;
+
+    task automatic wait_drained();
+        while (path_cycle.size() != 0 || beat_valid)
+            @(posedge clk);
+        #(SYNC_NS + PCLK_NS);
+    endtask
+
+    task automatic expect_limited(input bit expected, input string when);
+        logic [31:0] value;
+        read_status(value);
+        if (value[5] !== expected)
+            fail($sformatf("STATUS reads %08h %s, LIMITED should be %0d", value, when, expected));
+    endtask
+
+    // A STATUS write that clears a set of sticky bits, with its setup phase
+    // on a given pclk edge
+    task automatic status_clear_at(input logic [3:0] bits, input real setup_edge, output bit error);
+        int ticket;
+        int slot;
+        while ($realtime < setup_edge - PCLK_NS - 0.01)
+            @(posedge pclk);
+        for (int b = 0; b < STICKY_BITS; b++)
+            if (bits[b]) begin
+                clear_from[b]     = $realtime;
+                clear_to[b]       = NEVER;
+                clear_by_write[b] = 1'b1;
+            end
+        apb_queue(1'b1, STATUS, {26'd0, bits, 2'b11}, ticket);
+        apb_wait(ticket);
+        slot  = ticket % APB_SLOTS;
+        error = slot_error[slot];
+        for (int b = 0; b < STICKY_BITS; b++)
+            if (bits[b])
+                clear_to[b] = $realtime;
+        if (slot_setup[slot] > setup_edge + 0.01 || slot_setup[slot] < setup_edge - 0.01)
+            fail($sformatf("bench: STATUS write set up at %0.2f ns, planned %0.2f ns", slot_setup[slot], setup_edge));
+    endtask
+
+    // A trial frame runs from the held tuser pixel to a line error on
+    // column last, followed by one discarded pixel. The discard sets DISCARD
+    // at the edge WINDOW + last + 2 cycles after the cycle in which the
+    // tuser pixel is presented, and the case puts a limited pixel four
+    // columns ahead of the line error, so that LIMITED is set at that edge.
+    task automatic start_trial(input int trial);
+        logic [31:0] value;
+        int  last;
+        int  lead;
+        real setup_edge;
+        real present;
+        bit  error;
+
+        last = 0;
+        while (next_in + last < n_in && !in_mem[next_in + last][36])
+            last++;
+
+        status_clear(4'b1111, error);
+        if (error)
+            fail("STATUS write ahead of a sweep trial ended with apb_pslverr");
+        #(SYNC_NS);
+        read_status(value);
+        if (value[5:2] != 0)
+            fail($sformatf("STATUS reads %08h ahead of sweep trial %0d, sticky bits not clear", value, trial));
+
+        // Release at a clk falling edge, then the write on a pclk edge
+        @(posedge pclk);
+        lead       = WINDOW + last + 2 + 40;
+        setup_edge = $realtime + PCLK_NS * $ceil(real'(lead) * period_ns / PCLK_NS);
+        present    = setup_edge + real'(trial - SWEEP_AHEAD) * period_ns
+                     - real'(WINDOW + last + 2) * period_ns - period_ns / 2.0;
+        present    = period_ns * $floor(present / period_ns);
+        trial_setup[trial] = setup_edge;
+        trial_set[trial]   = present + real'(WINDOW + last + 2) * period_ns + period_ns / 2.0;
+        #(present - 0.1 - $realtime);
+        source_hold = 1'b0;
+        status_clear_at(4'b1001, setup_edge, error);
+        if (error)
+            fail($sformatf("STATUS write of sweep trial %0d ended with apb_pslverr", trial));
+    endtask
+
+    // LIMITED and DISCARD follow one rule, so they read alike whether their
+    // set came before, with or after the clear
+    task automatic finish_trial(input int trial);
+        logic [31:0] value;
+        real limited_at;
+        real discard_at;
+        read_status(value);
+        trial_limited[trial] = value[5];
+        limited_at = last_sticky(LIMITED);
+        discard_at = last_sticky(DISCARD);
+        if (limited_at < discard_at - 0.01 || limited_at > discard_at + 0.01
+            || discard_at < trial_set[trial] - period_ns || discard_at > trial_set[trial])
+            fail($sformatf("bench: sweep trial %0d set LIMITED at %0.2f ns and DISCARD at %0.2f ns, planned %0.2f ns",
+                           trial, limited_at, discard_at, trial_set[trial]));
+        if (value[5] != value[2])
+            fail($sformatf("STATUS reads %08h after sweep trial %0d, set %0.2f ns from the write's setup edge: LIMITED %0d, DISCARD %0d",
+                           value, trial, trial_set[trial] - trial_setup[trial], value[5], value[2]));
+        trials_done++;
+    endtask
+
+    // The sweep must run from a set ahead of the write, which the write
+    // clears, to a set after it, which stays, with one change between.
+    function automatic void check_sweep();
+        int changes;
+        int first_kept;
+        changes    = 0;
+        first_kept = -1;
+        for (int i = 1; i < sweep_trials; i++)
+            if (trial_limited[i] != trial_limited[i-1])
+                changes++;
+        for (int i = sweep_trials - 1; i >= 0; i--)
+            if (trial_limited[i])
+                first_kept = i;
+        if (trials_done != sweep_trials || trial_limited[0] || !trial_limited[sweep_trials-1] || changes != 1)
+            fail($sformatf("sweep of %0d trials (%0d done): LIMITED cleared in the first %0d, changes %0d, kept in the last %0d",
+                           sweep_trials, trials_done, !trial_limited[0], changes, trial_limited[sweep_trials-1]));
+        else
+            $display("BENCH limited: sweep of %0d trials, sets %0.2f to %0.2f ns from the write's setup edge; LIMITED and DISCARD kept from %0.2f ns (trial %0d)",
+                     sweep_trials, trial_set[0] - trial_setup[0],
+                     trial_set[sweep_trials-1] - trial_setup[sweep_trials-1],
+                     trial_set[first_kept] - trial_setup[first_kept], first_kept);
+    endfunction
+
+    // A STATUS write that follows a BLEND_CYCLES read at once starts while
+    // the core's busy level is still high, and raises its request later
+    // from the staged clear bits.
+    task automatic clear_behind_read(input logic [3:0] bits);
+        int tickets [0:1];
+        for (int b = 0; b < STICKY_BITS; b++)
+            if (bits[b]) begin
+                clear_from[b]     = $realtime;
+                clear_to[b]       = NEVER;
+                clear_by_write[b] = 1'b1;
+            end
+        apb_queue(1'b0, BLEND_CYCLES, '0, tickets[0]);
+        apb_queue(1'b1, STATUS, {26'd0, bits, 2'b11}, tickets[1]);
+        apb_wait(tickets[1]);
+        for (int b = 0; b < STICKY_BITS; b++)
+            if (bits[b])
+                clear_to[b] = $realtime;
+        if (slot_error[tickets[0] % APB_SLOTS] || slot_error[tickets[1] % APB_SLOTS])
+            fail("BLEND_CYCLES read or STATUS write after it ended with apb_pslverr");
+    endtask
+
+    task automatic limited_pause();
+        bit error;
+        wait_drained();
+        if (pauses_done == 0) begin
+            expect_limited(1'b0, "after a frame without a limited pixel");
+        end else if (pauses_done == 1) begin
+            expect_limited(1'b1, "after a frame with one limited pixel");
+            status_clear(4'b0111, error);
+            #(SYNC_NS);
+            expect_limited(1'b1, "after a write of 0 to it");
+            clear_behind_read(4'b0111);
+            #(SYNC_NS);
+            expect_limited(1'b1, "after a write of 0 to it behind a BLEND_CYCLES read");
+            clear_behind_read(4'b1000);
+            #(SYNC_NS);
+            expect_limited(1'b0, "after a write of 1 to it behind a BLEND_CYCLES read");
+        end else if (pauses_done <= sweep_trials + 1) begin
+            finish_trial(pauses_done - 2);
+            if (pauses_done == sweep_trials + 1)
+                check_sweep();
+        end else begin
+            presetn_step();
+        end
+        if (pauses_done >= 1 && pauses_done <= sweep_trials)
+            start_trial(pauses_done - 1);
+        else
+            source_hold = 1'b0;
+        pauses_done++;
+    endtask
+
+    // rst_n alone in mid-frame, after the output has drained. STATUS reads
+    // 1 while the core-reset flag is high, also in the first cycle after
+    // the reset, and LIMITED is clear once the flag has fallen.
+    task automatic limited_core_reset();
+        logic [31:0] value;
+        int  tickets [0:1];
+        int  slot;
+        real decoded;
+        real first_edge;
+
+        wait_drained();
+        read_status(value);
+        if (!value[5] || !value[1])
+            fail($sformatf("STATUS reads %08h ahead of the core reset, expected LIMITED and IN_FRAME set", value));
+
+        // rst_n falls 1 ns ahead of a pclk edge, so the flag is high from
+        // the second edge while the cleared sticky bits reach the slave only
+        // at the third. A read loaded at the third edge must still show
+        // LIMITED as 0.
+        hold_through_reset = 1'b1;
+        @(posedge pclk);
+        first_edge = $realtime + PCLK_NS;
+        #(PCLK_NS - 1.0);
+        drop_resets(1'b1, 1'b0);
+        while ($realtime < first_edge + PCLK_NS - 0.01)
+            @(posedge pclk);
+        apb_queue(1'b0, STATUS, '0, tickets[0]);
+        apb_wait(tickets[0]);
+        slot = tickets[0] % APB_SLOTS;
+        if (slot_setup[slot] > first_edge + 2.0 * PCLK_NS + 0.01 || slot_setup[slot] < first_edge + 2.0 * PCLK_NS - 0.01)
+            fail($sformatf("bench: STATUS read set up at %0.2f ns, planned %0.2f ns",
+                           slot_setup[slot], first_edge + 2.0 * PCLK_NS));
+        if (slot_error[slot] || slot_rdata[slot] !== 32'd1)
+            fail($sformatf("STATUS read loaded at the third pclk edge after rst_n fell: apb_pslverr %0d, data %08h, expected 00000001",
+                           slot_error[slot], slot_rdata[slot]));
+        read_status(value);
+        if (value !== 32'd1)
+            fail($sformatf("STATUS reads %08h in the core reset, expected 00000001", value));
+        if ($realtime < rst_fall_time + CORE_RESET_NS)
+            #(rst_fall_time + CORE_RESET_NS - $realtime);
+        rst_n         = 1'b1;
+        rst_rise_time = $realtime;
+
+        // A read and a clear of LIMITED from the first pclk cycle after it
+        wait_first_cycle_after(rst_rise_time);
+        clear_from[LIMITED]     = $realtime;
+        clear_to[LIMITED]       = NEVER;
+        clear_by_write[LIMITED] = 1'b1;
+        apb_queue(1'b0, STATUS, '0, tickets[0]);
+        apb_queue(1'b1, STATUS, 32'h0000_0023, tickets[1]);
+        apb_wait(tickets[1]);
+        clear_to[LIMITED] = $realtime;
+        slot = tickets[0] % APB_SLOTS;
+        if (slot_error[slot] || slot_waits[slot] != 0 || slot_rdata[slot] !== 32'd1)
+            fail($sformatf("STATUS read in the first cycle after rst_n rose: apb_pslverr %0d after %0d waits, data %08h, expected 00000001",
+                           slot_error[slot], slot_waits[slot], slot_rdata[slot]));
+        slot    = tickets[1] % APB_SLOTS;
+        decoded = slot_loaded[slot] - PCLK_NS * real'(slot_waits[slot]);
+        if (slot_error[slot] && slot_loaded[slot] > rst_rise_time + 2.0 * PCLK_NS + 0.01)
+            fail($sformatf("STATUS write decoded %0.2f ns after rst_n rose ended with apb_pslverr",
+                           decoded - rst_rise_time));
+        if (!slot_error[slot] && decoded < rst_rise_time + PCLK_NS)
+            fail($sformatf("STATUS write decoded %0.2f ns after rst_n rose ended OKAY while the core-reset flag was high",
+                           decoded - rst_rise_time));
+
+        wait_core_flag_clear();
+        #(SYNC_NS);
+        expect_limited(1'b0, "after the core reset");
+        hold_through_reset = 1'b0;
+        source_hold        = 1'b0;
+        drained_resets++;
+    endtask
+
+    // presetn alone with LIMITED set: a read in the first cycle after the
+    // reset is held off and served, LIMITED is kept and ID reads back.
+    task automatic presetn_step();
+        int tickets [0:1];
+        int slot;
+        bit error;
+
+        expect_limited(1'b1, "ahead of presetn");
+        @(posedge pclk);
+        #(0.2);
+        drop_resets(1'b0, 1'b1);
+        fork
+            raise_resets(1'b0, 1'b1);
+        join_none
+        wait_first_cycle_after(apb_fall_time + APB_RESET_NS);
+        apb_queue(1'b0, STATUS, '0, tickets[0]);
+        apb_queue(1'b0, ID, '0, tickets[1]);
+        apb_wait(tickets[1]);
+        slot = tickets[0] % APB_SLOTS;
+        if (slot_error[slot] || slot_rdata[slot][5] !== 1'b1)
+            fail($sformatf("STATUS read in the first cycle after presetn rose: apb_pslverr %0d, data %08h, LIMITED should be 1",
+                           slot_error[slot], slot_rdata[slot]));
+        slot = tickets[1] % APB_SLOTS;
+        if (slot_error[slot] || slot_rdata[slot] !== ID_VALUE)
+            fail($sformatf("ID read after presetn: apb_pslverr %0d, data %08h, expected %08h",
+                           slot_error[slot], slot_rdata[slot], ID_VALUE));
+        check_apb_reset_values();
+
+        status_clear(4'b1000, error);
+        if (error)
+            fail("STATUS write after presetn ended with apb_pslverr");
+        #(SYNC_NS);
+        expect_limited(1'b0, "after a write of 1 to it after presetn");
+        presetn_steps++;
+    endtask
+
+    // =======================================================================
+    // Run: limited, own pixels after the stream
+    // =======================================================================
+
+    // Once the case's stream has drained, the bench sends pixels of its own
+    // under the same maps. Pixel (0, 0) of a frame at full scale sets
+    // LIMITED, and the other three sticky bits are set by a discard, an
+    // early tuser and a line error.
+    localparam logic [11:0] PLAIN_LEVEL = 12'd1000;
+    localparam logic [11:0] HIGH_LEVEL  = 12'd4095;
+
+    function automatic logic [39:0] own_pixel(bit tuser, bit tlast, logic [11:0] level);
+        return {2'b00, tuser, tlast, level, level, level};
+    endfunction
+
+    task automatic send_own(input logic [39:0] pixel);
+        own_beats.push_back(pixel);
+        while (own_beats.size() != 0 || beat_valid)
+            @(posedge clk);
+    endtask
+
+    // A window is left to open its frame, and a frame is ended by a line
+    // error
+    task automatic own_between();
+        while (own_beats.size() != 0 || beat_valid || stream_state == S_WINDOW || stream_state == S_RESET)
+            @(posedge clk);
+        if (stream_state == S_FRAME)
+            send_own(own_pixel(1'b0, 1'b1, PLAIN_LEVEL));
+    endtask
+
+    task automatic own_set_sticky();
+        own_between();
+        send_own(own_pixel(1'b0, 1'b0, PLAIN_LEVEL));
+        send_own(own_pixel(1'b1, 1'b0, HIGH_LEVEL));
+        send_own(own_pixel(1'b1, 1'b0, PLAIN_LEVEL));
+        send_own(own_pixel(1'b0, 1'b1, PLAIN_LEVEL));
+        wait_drained();
+    endtask
+
+    task automatic expect_sticky(input logic [3:0] expected, input string when);
+        logic [31:0] value;
+        read_status(value);
+        if (value[5:2] !== expected)
+            fail($sformatf("STATUS reads %08h %s, bits 5 to 2 should be %b", value, when, expected));
+    endtask
+
+    // A W1C of LIMITED alone keeps bits 4 to 2, and one of bits 4 to 2
+    // keeps LIMITED, written alone and right behind a BLEND_CYCLES read
+    task automatic sticky_independence();
+        bit error;
+        for (int i = 0; i < 4; i++) begin
+            logic [3:0] bits;
+            string      when;
+            bits = (i % 2 == 0) ? 4'b1000 : 4'b0111;
+            when = $sformatf("after a write of %b to bits 5 to 2", bits);
+            own_set_sticky();
+            expect_sticky(4'b1111, "with every sticky bit set");
+            if (i < 2) begin
+                status_clear(bits, error);
+                if (error)
+                    fail($sformatf("STATUS write of %b to bits 5 to 2 ended with apb_pslverr", bits));
+            end else begin
+                clear_behind_read(bits);
+                when = {when, " behind a BLEND_CYCLES read"};
+            end
+            #(SYNC_NS);
+            expect_sticky(~bits, when);
+        end
+    endtask
+
+    // Reset sweep. With every sticky bit set, a STATUS write clears them
+    // all, and rst_n, presetn or both fall at their minimum lengths at a
+    // time from 1.8 ns before its setup edge to 59.5 ns after it, one trial
+    // in each clk cycle for each kind. Each trial draws its start state:
+    // the input between frames, in a window or in a frame, a few APB
+    // register accesses, and the write alone or right behind a
+    // BLEND_CYCLES read, which makes it raise its request later from the
+    // staged clear bits.
+    localparam int RESET_STEPS = 62;
+
+    int reset_outcomes [0:2][0:2];
+    int withdrawn_cleared   = 0;
+    int staged_cleared      = 0;
+    int staged_kept         = 0;
+    int flag_reads_checked  = 0;
+    int first_reads_checked = 0;
+
+    function automatic string reset_kind_name(int kind);
+        case (kind)
+            0:       return "rst_n";
+            1:       return "presetn";
+            default: return "both resets";
+        endcase
+    endfunction
+
+    task automatic sticky_reset_trial(input int kind, input real offset);
+        bit          core;
+        bit          apb;
+        bit          behind;
+        bit          definite;
+        bit          error;
+        int          start;
+        int          tickets [0:1];
+        int          slot;
+        int          outcome;
+        real         setup_edge;
+        real         rise;
+        logic [31:0] value;
+        logic [31:0] settled;
+        string       trial;
+        string       ending;
+
+        core   = kind != 1;
+        apb    = kind != 0;
+        behind = random_below(3) == 0;
+        start  = random_below(3);
+        trial  = $sformatf("%s %0.2f ns from the setup edge of a STATUS write", reset_kind_name(kind), offset);
+        if (behind)
+            trial = {trial, " behind a BLEND_CYCLES read"};
+
+        own_set_sticky();
+        expect_sticky(4'b1111, "ahead of a reset trial");
+
+        // Start state
+        if (start == 2) begin
+            send_own(own_pixel(1'b1, 1'b0, PLAIN_LEVEL));
+            for (int i = random_below(4); i > 0; i--)
+                send_own(own_pixel(1'b0, 1'b0, PLAIN_LEVEL));
+        end else if (start == 1) begin
+            own_beats.push_back(own_pixel(1'b1, 1'b0, PLAIN_LEVEL));
+        end
+        repeat (random_below(100))
+            @(posedge clk);
+        for (int i = random_below(3); i > 0; i--) begin
+            logic [31:0] data;
+            if (random_below(2) == 0)
+                apb_read(rw_addr(random_below(RW_COUNT)), data, error);
+            else
+                apb_write(rw_addr(random_below(4)), random32(), error);
+        end
+
+        // Clearing write, and the reset fall at the offset from its setup
+        // edge
+        for (int b = 0; b < STICKY_BITS; b++) begin
+            clear_from[b]     = $realtime;
+            clear_to[b]       = NEVER;
+            clear_by_write[b] = 1'b1;
+        end
+        if (behind)
+            apb_queue(1'b0, BLEND_CYCLES, '0, tickets[0]);
+        apb_queue(1'b1, STATUS, 32'h0000_003F, tickets[1]);
+        slot = tickets[1] % APB_SLOTS;
+        wait_setup_driven(tickets[1]);
+        setup_edge = slot_setup[slot];
+        #(setup_edge + offset - $realtime);
+        drop_resets(core, apb);
+        fork
+            raise_resets(core, apb);
+        join_none
+        if (apb && !slot_done[slot])
+            apb_abort = 1'b1;
+        apb_wait(tickets[1]);
+        if (behind && slot_error[tickets[0] % APB_SLOTS])
+            fail($sformatf("BLEND_CYCLES read ahead of the trial of %s ended with apb_pslverr", trial));
+
+        // Outcome of the write
+        outcome = slot_aborted[slot] ? 2 : (slot_error[slot] ? 1 : 0);
+        reset_outcomes[kind][outcome]++;
+        case (outcome)
+            0:       ending = "OKAY";
+            1:       ending = "with apb_pslverr";
+            default: ending = "without a response";
+        endcase
+        if (outcome == 0)
+            for (int b = 0; b < STICKY_BITS; b++)
+                clear_to[b] = $realtime;
+        if (!core && outcome == 1)
+            fail($sformatf("STATUS write hit by %s ended with apb_pslverr", trial));
+        if (core && !apb && outcome == 0 && slot_loaded[slot] > rst_fall_time + 2.0 * PCLK_NS + 0.01)
+            fail($sformatf("STATUS write hit by %s ended OKAY %0.2f ns after rst_n fell",
+                           trial, slot_loaded[slot] - rst_fall_time));
+
+        // rst_n alone: a read loaded while the core-reset flag is high
+        // shows CORE_RESET alone
+        if (kind == 0) begin
+            if ($realtime < rst_fall_time + 3.0 * PCLK_NS)
+                #(rst_fall_time + 3.0 * PCLK_NS - $realtime);
+            apb_queue(1'b0, STATUS, '0, tickets[0]);
+            apb_wait(tickets[0]);
+            slot = tickets[0] % APB_SLOTS;
+            if (slot_loaded[slot] >= rst_fall_time + 3.0 * PCLK_NS
+                && slot_loaded[slot] <= rst_fall_time + CORE_RESET_NS) begin
+                flag_reads_checked++;
+                if (slot_error[slot] || slot_rdata[slot] !== 32'd1)
+                    fail($sformatf("STATUS read in the core reset after %s: apb_pslverr %0d, data %08h, expected 00000001",
+                                   trial, slot_error[slot], slot_rdata[slot]));
+            end
+        end
+
+        // Accesses from the first pclk cycle after the reset, after rst_n
+        // where both fell
+        rise = core ? rst_fall_time + CORE_RESET_NS : apb_fall_time + APB_RESET_NS;
+        wait_first_cycle_after(rise);
+        apb_queue(1'b0, STATUS, '0, tickets[0]);
+        if (core) begin
+            accesses_after_core_reset(apb);
+        end else begin
+            apb_queue(1'b0, BLEND_CYCLES, '0, tickets[1]);
+            apb_wait(tickets[1]);
+            if (slot_error[tickets[1] % APB_SLOTS])
+                fail($sformatf("BLEND_CYCLES read in the first cycle after %s ended with apb_pslverr", trial));
+        end
+        apb_wait(tickets[0]);
+        slot  = tickets[0] % APB_SLOTS;
+        value = slot_rdata[slot];
+        if (slot_error[slot])
+            fail($sformatf("STATUS read in the first cycle after %s ended with apb_pslverr", trial));
+        else if (value[0] && value !== 32'd1)
+            fail($sformatf("STATUS reads %08h in the first cycle after %s, bits 5 to 1 not zero with CORE_RESET set",
+                           value, trial));
+        else if (!value[0] && core && value[5:2] != 0)
+            fail($sformatf("STATUS reads %08h in the first cycle after %s, sticky bits not clear", value, trial));
+        else if (!core && value[5:2] != 4'b0000 && value[5:2] != 4'b1111)
+            fail($sformatf("STATUS reads %08h in the first cycle after %s, LIMITED and bits 4 to 2 differ",
+                           value, trial));
+        if (kind == 0 && slot_setup[slot] > first_edge_after(rise) - 0.01
+            && slot_setup[slot] < first_edge_after(rise) + 0.01) begin
+            first_reads_checked++;
+            if (slot_waits[slot] != 0 || value !== 32'd1)
+                fail($sformatf("STATUS read in the first cycle after %s: %0d waits, data %08h, expected 00000001 without a wait",
+                               trial, slot_waits[slot], value));
+        end
+        while (!rst_n || !presetn)
+            @(posedge pclk);
+        if (core)
+            wait_core_flag_clear();
+
+        // A core reset clears the sticky bits. presetn alone withdraws the
+        // write, but a request raised before the APB reset has been
+        // captured and performed. Behind the read the request may not have
+        // been raised, so the bits are then either all kept or all clear.
+        definite = core || outcome == 0 || !behind;
+        if (!core && definite)
+            for (int b = 0; b < STICKY_BITS; b++)
+                clear_to[b] = $realtime;
+        #(SYNC_NS);
+        read_status(settled);
+        if (definite && settled[5:2] != 0)
+            fail($sformatf("STATUS reads %08h after %s that ended %s, bits 5 to 2 should be clear",
+                           settled, trial, ending));
+        else if (settled[5:2] != 0 && settled[5:2] != 4'b1111)
+            fail($sformatf("STATUS reads %08h after %s, LIMITED and bits 4 to 2 differ", settled, trial));
+        if (kind == 1 && outcome == 2 && !behind && settled[5:2] == 0)
+            withdrawn_cleared++;
+        if (kind == 1 && outcome == 2 && behind) begin
+            if (settled[5:2] == 0)
+                staged_cleared++;
+            else
+                staged_kept++;
+        end
+
+        // A write of 0 to every sticky bit keeps them as they are
+        status_clear(4'b0000, error);
+        if (error)
+            fail($sformatf("STATUS write of 0 after %s ended with apb_pslverr", trial));
+        #(SYNC_NS);
+        expect_sticky(settled[5:2], $sformatf("after %s and a write of 0 to bits 5 to 2", trial));
+    endtask
+
+    task automatic sticky_reset_sweep();
+        for (int kind = 0; kind < 3; kind++)
+            for (int outcome = 0; outcome < 3; outcome++)
+                reset_outcomes[kind][outcome] = 0;
+        for (int trial = 0; trial < 3 * RESET_STEPS; trial++)
+            sticky_reset_trial(trial % 3, -2.0 + real'(trial / 3) + 0.01 * real'(20 + random_below(30)));
+
+        // The sweep must reach from writes cut by the reset to writes that
+        // ended OKAY ahead of it, and withdraw some after their capture
+        for (int kind = 0; kind < 3; kind++)
+            if (reset_outcomes[kind][0] == 0 || reset_outcomes[kind][1] + reset_outcomes[kind][2] == 0)
+                fail($sformatf("bench: reset sweep of %s: %0d writes OKAY and %0d cut, both expected",
+                               reset_kind_name(kind), reset_outcomes[kind][0],
+                               reset_outcomes[kind][1] + reset_outcomes[kind][2]));
+        if (withdrawn_cleared == 0 || flag_reads_checked == 0 || first_reads_checked == 0)
+            fail($sformatf("bench: reset sweep with %0d writes withdrawn by presetn, %0d reads in the core reset and %0d in the first cycle after it",
+                           withdrawn_cleared, flag_reads_checked, first_reads_checked));
+        $display("BENCH limited: reset sweep of %0d trials, -1.8 to 59.5 ns from the setup edge of a STATUS write that clears bits 5 to 2",
+                 3 * RESET_STEPS);
+        for (int kind = 0; kind < 3; kind++)
+            $display("BENCH limited: %s: %0d OKAY, %0d PSLVERR, %0d without a response", reset_kind_name(kind),
+                     reset_outcomes[kind][0], reset_outcomes[kind][1], reset_outcomes[kind][2]);
+        $display("BENCH limited: presetn withdrew %0d writes and cleared bits 5 to 2 in each; behind a read %0d withdrawn writes cleared them and %0d kept them",
+                 withdrawn_cleared, staged_cleared, staged_kept);
+        $display("BENCH limited: %0d STATUS reads in the core reset and %0d in the first cycle after rst_n read 00000001",
+                 flag_reads_checked, first_reads_checked);
     endtask
 
     // =======================================================================
@@ -1852,10 +2549,8 @@ module wuc_tb;
         end
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
-        rng = 32'h9E37_79B9 ^ (32'(seed) * 32'h0001_0DCD);
-        if (rng == 0)
-            rng = 32'h1;
-        for (int b = 0; b < 3; b++) begin
+        seed_random(seed);
+        for (int b = 0; b < STICKY_BITS; b++) begin
             sticky_count[b]        = 0;
             clear_from[b]          = 0.0;
             clear_to[b]            = NEVER;
@@ -1866,7 +2561,7 @@ module wuc_tb;
         if (!(is_test("workload") || is_test("frames") || is_test("dda") || is_test("extremes")
               || is_test("gaps") || is_test("stream_errors") || is_test("reset_core")
               || is_test("reset_apb") || is_test("resets_both") || is_test("apb")
-              || is_test("frame_end"))) begin
+              || is_test("frame_end") || is_test("limited"))) begin
             $display("BENCH FAIL: unknown test %s", test_name);
             $finish;
         end
@@ -1876,6 +2571,13 @@ module wuc_tb;
                 default_commits = 1'b0;
             if (event_mem[i][31:28] == 4'(EV_CORE) || event_mem[i][31:28] == 4'(EV_BOTH))
                 core_resets_due++;
+            if (event_mem[i][31:28] == 4'(EV_PAUSE))
+                pauses++;
+        end
+        sweep_trials = pauses - 3;
+        if (is_test("limited") && (sweep_trials < 2 || sweep_trials > MAX_TRIALS)) begin
+            fail($sformatf("limited case with %0d kind 5 events, expected 5 to %0d", pauses, MAX_TRIALS + 3));
+            $finish;
         end
         core_events = core_resets_due > 0 || is_test("resets_both");
         gaps_run    = is_test("gaps");
@@ -1899,6 +2601,8 @@ module wuc_tb;
         // Register checks before the maps are written
         if (is_test("apb"))
             run_register_checks();
+        if (is_test("limited"))
+            read_expect(ID, ID_VALUE);
 
         // Maps, then the reset trials, then frame 0's weights
         lock_apb();
@@ -1942,6 +2646,34 @@ module wuc_tb;
         wait (next_in >= n_in && !beat_valid && events_done == events_started);
         repeat (LATENCY + 20)
             @(posedge clk);
+
+        // The gaps run sends the stream once more, with the gaps of the next
+        // seed. Its tuser pixel comes inside the open frame and restarts it.
+        if (is_test("gaps")) begin
+            passes = 2;
+            seed_random(seed + 1);
+            out_entry     = 0;
+            limited_entry = 0;
+            in_repeat     = 0;
+            gap_chosen    = 1'b0;
+            next_in       = 0;
+            wait (next_in >= n_in && !beat_valid);
+            repeat (LATENCY + 20)
+                @(posedge clk);
+        end
+
+        // Own pixels of the limited run: W1C independence and the reset sweep
+        if (is_test("limited")) begin
+            lock_apb();
+            expect_limited(1'b0, "after the last frame");
+            own_stream = 1'b1;
+            sticky_independence();
+            sticky_reset_sweep();
+            own_between();
+            wait_drained();
+            own_stream = 1'b0;
+            unlock_apb();
+        end
         wait (side_tasks == 0 && !apb_lock && apb_started == apb_queued && apb_state != A_SETUP
               && apb_state != A_ACCESS);
         repeat (4)
@@ -1959,8 +2691,8 @@ module wuc_tb;
             fail($sformatf("%0d of %0d events performed", events_done, n_events));
         if (path_cycle.size() != 0)
             fail($sformatf("%0d input pixels never left the output", path_cycle.size()));
-        if (out_index != out_pixels)
-            fail($sformatf("%0d output pixels compared, %0d expected", out_index, out_pixels));
+        if (out_index != passes * out_pixels)
+            fail($sformatf("%0d output pixels compared, %0d expected", out_index, passes * out_pixels));
         if (!compare_on)
             fail("no output pixel was compared");
 
@@ -1975,6 +2707,9 @@ module wuc_tb;
             if (default_commits && window_commits < 2)
                 fail($sformatf("%0d windows had a map write and weight commit, expected 2", window_commits));
         end
+        if (is_test("limited") && (pauses_done != pauses || drained_resets != 1 || presetn_steps != 1))
+            fail($sformatf("%0d of %0d pauses, %0d core reset and %0d presetn steps performed, expected 1 each",
+                           pauses_done, pauses, drained_resets, presetn_steps));
         if (blend_checked_run() && blend_reads == 0)
             fail("BLEND_CYCLES was never read after a frame start");
         if (is_test("frame_end") && (frames_ended != 1 || frames_started != 2 || out_frames != 2))
@@ -1991,9 +2726,10 @@ module wuc_tb;
                 fail($sformatf("latency %0d cycles, limit %0d", worst_latency, LATENCY_LIMIT));
         end
 
-        $display("BENCH %s: %0d transfers, %0d gap cycles, %0d outputs, %0d compared, %0d frame starts, %0d/%0d/%0d discards/line errors/early frames",
+        $display("BENCH %s: %0d transfers, %0d gap cycles, %0d outputs, %0d compared, %0d frame starts, %0d/%0d/%0d/%0d discards/line errors/early frames/limited pixels",
                  test_name, transfers, gap_cycles, outputs_seen, out_index, frames_started,
-                 sticky_count[DISCARD], sticky_count[LINE_ERROR], sticky_count[EARLY_FRAME]);
+                 sticky_count[DISCARD], sticky_count[LINE_ERROR], sticky_count[EARLY_FRAME],
+                 sticky_count[LIMITED]);
         if (outcome_okay + outcome_error + outcome_lost > 0)
             $display("BENCH %s: commits hit by a reset (%0d of them weight commits): %0d OKAY, %0d PSLVERR, %0d abandoned; %0d reads failed by the core-reset flag",
                      test_name, weight_trials, outcome_okay, outcome_error, outcome_lost, flag_errors);
