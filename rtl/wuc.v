@@ -46,7 +46,9 @@ module wuc #(
     // =======================================================================
 
     wire         core_rst;
+    wire         core_stop;
     wire         apb_rst;
+    wire         apb_stop;
     wire         core_reset_flag;
 
     wire         req;
@@ -117,6 +119,7 @@ module wuc #(
         .clk             (clk),
         .rst_n           (rst_n),
         .core_rst        (core_rst),
+        .core_stop       (core_stop),
         .map_wr_req      (map_wr_req),
         .map_wr_grid     (map_wr_grid),
         .map_wr_node     (map_wr_node),
@@ -131,6 +134,7 @@ module wuc #(
         .pclk            (pclk),
         .presetn         (presetn),
         .apb_rst         (apb_rst),
+        .apb_stop        (apb_stop),
         .core_reset_flag (core_reset_flag),
         .req             (req),
         .req_cmd         (req_cmd),
@@ -142,13 +146,16 @@ module wuc #(
         .apb_in_frame    (apb_in_frame)
     );
 
-    // The slave starts an access on apb_psel alone, so apb_penable is not
-    // read. Byte-address bits 1:0 are ignored.
+    // The slave starts an access on apb_psel alone; apb_penable tells it
+    // whether it saw the access's setup phase. Byte-address bits 1:0 are
+    // ignored.
     wuc_apb u_apb (
         .pclk            (pclk),
         .apb_rst         (apb_rst),
+        .apb_stop        (apb_stop),
         .apb_paddr       (apb_paddr[11:2]),
         .apb_psel        (apb_psel),
+        .apb_penable     (apb_penable),
         .apb_pwrite      (apb_pwrite),
         .apb_pwdata      (apb_pwdata),
         .apb_prdata      (apb_prdata),
@@ -210,6 +217,7 @@ module wuc #(
     wuc_axis_in u_axis_in (
         .clk             (clk),
         .core_rst        (core_rst),
+        .core_stop       (core_stop),
         .s_axis_tdata    (s_axis_tdata),
         .s_axis_tvalid   (s_axis_tvalid),
         .s_axis_tuser    (s_axis_tuser),
@@ -309,6 +317,6 @@ module wuc #(
     // and ties scan_out low.
     assign scan_out = 8'd0;
 
-    wire unused_inputs = &{1'b0, apb_penable, apb_paddr[1:0], scan_in};
+    wire unused_inputs = &{1'b0, apb_paddr[1:0], scan_in};
 
 endmodule

@@ -6,10 +6,12 @@
 module wuc_apb (
     input  wire         pclk,
     input  wire         apb_rst,
+    input  wire         apb_stop,
 
     // APB3
     input  wire [11:2]  apb_paddr,
     input  wire         apb_psel,
+    input  wire         apb_penable,
     input  wire         apb_pwrite,
     input  wire [31:0]  apb_pwdata,
     output wire [31:0]  apb_prdata,
@@ -76,9 +78,14 @@ module wuc_apb (
     reg [31:0]  map_data2_q;
     reg [11:0]  map_data3_q;
 
-    // An access starts whenever the slave is free and selected, whatever
-    // apb_penable is, so that a setup phase lost in reset is still served.
-    wire start = apb_psel && !pready_q && !wait_q;
+    // An access starts whenever the slave is free and selected and the APB
+    // reset neither is asserted nor comes at the next edge, whatever
+    // apb_penable is, so that an access whose setup phase fell in the reset
+    // is still answered. The slave starts every other access in its setup
+    // phase, so apb_penable high at the start marks an access that the
+    // master held through the reset.
+    wire start = apb_psel && !pready_q && !wait_q && !apb_stop;
+    wire held  = apb_penable;
 
     wire [9:0] word = apb_paddr;
     wire       rd   = start && !apb_pwrite;
@@ -122,8 +129,11 @@ module wuc_apb (
 
     // A request waits for the core to go idle, so that the acknowledge of a
     // request withdrawn by an APB reset is never taken for the new one.
-    wire start_core = start && core_access && !core_reset_flag;
-    wire raise      = (start_core || (wait_q && !req_q)) && !busy && !core_reset_flag;
+    // A commit held through an APB reset is not performed, since the reset
+    // has cleared the registers that it would send: it ends with an error.
+    wire held_commit = held && (core_weight || core_map);
+    wire start_core  = start && core_access && !held_commit && !core_reset_flag;
+    wire raise       = (start_core || (wait_q && !req_q)) && !busy && !core_reset_flag && !apb_stop;
     wire fail       = wait_q && core_reset_flag;
     wire complete   = wait_q && req_q && ack && !core_reset_flag;
 
@@ -249,8 +259,11 @@ module wuc_apb (
 
     wire local_done = start && !start_core;
 
+    // The response is low from the edge before the reset is asserted until
+    // the reset is released, so that no access completes at the edge at
+    // which the registers clear.
     always @(posedge pclk) begin
-        if (apb_rst) begin
+        if (apb_stop) begin
             pready_q  <= 1'b0;
             pslverr_q <= 1'b0;
             prdata_q  <= 32'd0;

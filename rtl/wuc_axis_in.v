@@ -6,6 +6,7 @@
 module wuc_axis_in (
     input  wire        clk,
     input  wire        core_rst,
+    input  wire        core_stop,
 
     input  wire [35:0] s_axis_tdata,
     input  wire        s_axis_tvalid,
@@ -154,6 +155,12 @@ module wuc_axis_in (
                     end
                 end
             endcase
+        end
+
+        // The port stops an edge before the registers clear, so that no
+        // pixel transfers in a cycle in which the reset is asserted.
+        if (core_stop) begin
+            ready_q <= 1'b0;
         end
     end
 

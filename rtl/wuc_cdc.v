@@ -10,6 +10,7 @@ module wuc_cdc (
     input  wire         clk,
     input  wire         rst_n,
     output wire         core_rst,
+    output wire         core_stop,
     output wire         map_wr_req,
     output wire [1:0]   map_wr_grid,
     output wire [7:0]   map_wr_node,
@@ -26,6 +27,7 @@ module wuc_cdc (
     input  wire         pclk,
     input  wire         presetn,
     output wire         apb_rst,
+    output wire         apb_stop,
     output wire         core_reset_flag,
     input  wire         req,
     input  wire [1:0]   req_cmd,
@@ -66,9 +68,26 @@ module wuc_cdc (
         .q   (apb_rst_n_sync)
     );
 
+    // A third register gives each domain its synchronized reset, so that
+    // the stream and APB ports can stop at the edge before it from the
+    // second synchronizer stage, and take no transfer in any cycle in which
+    // the reset is asserted. The stop holds until the reset is released.
+    reg core_rst_q;
+    reg apb_rst_q;
+
+    always @(posedge clk) begin
+        core_rst_q <= ~core_rst_n_sync;
+    end
+
+    always @(posedge pclk) begin
+        apb_rst_q <= ~apb_rst_n_sync;
+    end
+
     // Scan patterns drive both resets straight from the ports
-    assign core_rst = test_mode ? ~rst_n : ~core_rst_n_sync;
-    assign apb_rst  = test_mode ? ~presetn : ~apb_rst_n_sync;
+    assign core_rst  = test_mode ? ~rst_n   : core_rst_q;
+    assign apb_rst   = test_mode ? ~presetn : apb_rst_q;
+    assign core_stop = test_mode ? ~rst_n   : core_rst_q | ~core_rst_n_sync;
+    assign apb_stop  = test_mode ? ~presetn : apb_rst_q | ~apb_rst_n_sync;
 
     // Core-reset flag
     wuc_sync #(.WIDTH(1)) u_core_flag_sync (
@@ -100,8 +119,22 @@ module wuc_cdc (
     reg         weight_commit_q;
     reg [3:0]   status_clear_q;
     reg [8:0]   ack_data_q;
+    reg         armed_q;
 
-    wire capture = ~busy_q & core_req;
+    // The core takes a request only once it has seen the synchronized
+    // request low since its own reset, so that a request raised before that
+    // reset, or left in the APB side's register at power-up, is never
+    // performed after it.
+    always @(posedge clk) begin
+        if (core_rst) begin
+            armed_q <= 1'b0;
+        end else if (!core_req) begin
+            armed_q <= 1'b1;
+        end
+    end
+
+    wire new_req = core_req & armed_q;
+    wire capture = ~busy_q & new_req;
 
     // Command capture, the only load of data from the APB side
     always @(posedge clk) begin
@@ -118,8 +151,8 @@ module wuc_cdc (
             issue_q <= 1'b0;
             ack_q   <= 1'b0;
         end else if (!busy_q) begin
-            busy_q  <= core_req;
-            issue_q <= core_req;
+            busy_q  <= new_req;
+            issue_q <= new_req;
         end else if (issue_q) begin
             issue_q <= 1'b0;
         end else if (!ack_q) begin
@@ -152,11 +185,11 @@ module wuc_cdc (
         end
     end
 
-    // Counter read, held while the acknowledge is high
+    // Counter read, loaded before every acknowledge of a read and held until
+    // the next one. It has no reset, so that a core reset cannot change the
+    // word while the APB side can still take the acknowledge.
     always @(posedge clk) begin
-        if (core_rst) begin
-            ack_data_q <= 9'd0;
-        end else if (issue_q && cmd_q == CMD_READ) begin
+        if (issue_q && cmd_q == CMD_READ) begin
             ack_data_q <= blend_cycles;
         end
     end

@@ -107,8 +107,8 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 
 [[allow]]
 what   = "unread_input"
-names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
-reason = "the slave ignores the byte-address bits and starts each access on apb_psel alone"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the slave ignores the byte-address bits of the word-aligned register map"
 
 # ---------------------------------------------------------------------------
 # Clock-domain crossings
