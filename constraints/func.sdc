@@ -28,4 +28,6 @@ set_case_analysis 0 [get_ports scan_en]
 # Ports, derates and crossings
 # ---------------------------------------------------------------------------
 
-source [file join [file dirname [file normalize [info script]]] wuc_common.tcl]
+set constraints [file dirname [file normalize [info script]]]
+source [file join $constraints wuc_common.tcl]
+source [file join $constraints reset_ports.tcl]

@@ -38,3 +38,16 @@ set_input_delay {*}$core_clock -max 4000 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0    [get_ports scan_en]
 set_input_delay {*}$apb_clock  -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_clock  -min 0    -add_delay [get_ports scan_en]
+
+# ---------------------------------------------------------------------------
+# Resets
+# ---------------------------------------------------------------------------
+
+# Test mode takes rst_n and presetn past their synchronizers to the reset
+# logic of the registers, so the tester drives them like scan_en and their
+# hold is checked.
+set reset_inputs [get_ports {rst_n presetn}]
+set_input_delay {*}$core_clock -max 4000 $reset_inputs
+set_input_delay {*}$core_clock -min 0    $reset_inputs
+set_input_delay {*}$apb_clock  -max 4000 -add_delay $reset_inputs
+set_input_delay {*}$apb_clock  -min 0    -add_delay $reset_inputs

@@ -30,10 +30,11 @@ source [file join $constraints wuc_common.tcl]
 # Test inputs
 # ---------------------------------------------------------------------------
 
-# test_mode and scan_en stay free here, so that the reset bypass, the scan
-# enable network and every shift hop are timed and repaired for hold. Their
+# test_mode and scan_en stay free here, and the resets are timed as in test
+# mode, so that the reset bypass, the scan enable network and every shift
+# hop are timed and repaired for hold. Their
 # short delay on pclk keeps the pclk-launched copy within the crossing bound.
-set test_inputs [get_ports {test_mode scan_en}]
+set test_inputs [get_ports {test_mode scan_en rst_n presetn}]
 set_input_delay {*}$core_clock -max 200 $test_inputs
 set_input_delay {*}$core_clock -min 0   $test_inputs
 set_input_delay {*}$apb_clock  -max 200 -add_delay $test_inputs

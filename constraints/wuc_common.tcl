@@ -86,25 +86,6 @@ set_output_delay {*}$apb_clock -max [expr {0.4 * $apb_period}] [get_ports {scan_
 set_output_delay {*}$apb_clock -min 0                           [get_ports {scan_out[7]}]
 
 # ---------------------------------------------------------------------------
-# Asynchronous resets
-# ---------------------------------------------------------------------------
-
-# rst_n and presetn fall at any time and enter two-stage synchronizers, rst_n
-# on both clocks and presetn on pclk. Their raw paths are bounded by one core
-# period, which also bounds the test-mode bypass to every register.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n presetn}]
-
-# An asynchronous edge has no hold relation to either clock.
-set_false_path -hold -from [get_ports {rst_n presetn}]
-
-# The timer reports a path from an input with no input delay as
-# unconstrained, even under set_max_delay. A zero delay on each reset's own
-# clock clears that and changes no check, since the bound above replaces
-# setup and hold is cut.
-set_input_delay 0 -clock clk  [get_ports rst_n]
-set_input_delay 0 -clock pclk [get_ports presetn]
-
-# ---------------------------------------------------------------------------
 # Crossings between clk and pclk
 # ---------------------------------------------------------------------------
 
@@ -113,7 +94,9 @@ set_input_delay 0 -clock pclk [get_ports presetn]
 # request can capture it.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks clk]
 
-# The clocks are asynchronous, so no hold relation exists from pclk to clk.
+# The clocks are asynchronous in operation, and a test capture pulses only
+# one of them (integration notes, section 8), so no hold relation exists
+# from pclk to clk.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # The acknowledge, the counter word it qualifies and the sticky status bits
@@ -121,5 +104,5 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # synchronized acknowledge.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks pclk]
 
-# The clocks are asynchronous, so no hold relation exists from clk to pclk.
+# No hold relation exists from clk to pclk either, for the same reasons.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

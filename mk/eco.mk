@@ -23,7 +23,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 
 eco: $(ECO_RESULTS)/6_final.odb
 
-$(eval $(call flow_stamp,eco,cat flow/eco.tcl $(ECO_CHANGE) $(FLOW_MODES_DIR)/$(ECO_MODE).sdc constraints/wuc_common.tcl $(FLOW_SDC_MORE) ; \
+$(eval $(call flow_stamp,eco,cat flow/eco.tcl $(ECO_CHANGE) $(FLOW_MODES_DIR)/$(ECO_MODE).sdc constraints/wuc_common.tcl constraints/reset_ports.tcl $(FLOW_SDC_MORE) ; \
     $(call flow_section,Routing) ; $(call flow_section,Finishing) ; echo '$(ECO_MODE)'))
 
 # ---------------------------------------------------------------------------

@@ -62,7 +62,7 @@ $(eval $(call flow_stamp,floorplan,cat flow/outline.tcl flow/floorplan.tcl flow/
 $(eval $(call flow_stamp,place,cat flow/scan_stitch.tcl flow/spares.tcl flow/placed.tcl ; $(call flow_section,Placement)))
 $(eval $(call flow_stamp,cts,cat $(wildcard flow/clock*.tcl) flow/timing_report.tcl ; $(call flow_section,Clock)))
 $(eval $(call flow_stamp,route,cat $(wildcard flow/route*.tcl) /dev/null ; $(call flow_section,Routing)))
-$(eval $(call flow_stamp,finish,cat $(wildcard flow/finish*.tcl) $(FLOW_MODES_DIR)/func.sdc $(FLOW_MODES_DIR)/shift.sdc ; $(call flow_section,Finishing)))
+$(eval $(call flow_stamp,finish,cat $(wildcard flow/finish*.tcl) $(FLOW_MODES_DIR)/func.sdc $(FLOW_MODES_DIR)/shift.sdc constraints/wuc_common.tcl constraints/reset_ports.tcl ; $(call flow_section,Finishing)))
 
 # ---------------------------------------------------------------------------
 # Stages

@@ -30,4 +30,5 @@ set_case_analysis 0 [get_ports scan_en]
 
 set constraints [file dirname [file normalize [info script]]]
 source [file join $constraints .. wuc_common.tcl]
+source [file join $constraints .. reset_ports.tcl]
 source [file join $constraints scan_ports.tcl]

@@ -29,12 +29,13 @@ source [file join $constraints scan_ports.tcl]
 # Test inputs
 # ---------------------------------------------------------------------------
 
-# test_mode and scan_en stay free here, so that the reset bypass, the scan
-# enable network and every shift hop are timed and repaired for hold. Their
-# setup is judged by sign-off in shift mode at 100 MHz, so the flow gives
-# them 100 ps rather than 1.0's 200 ps, which at 909 ps made the scan-enable
-# tree the flow's worst setup path (trial-1).
-set test_inputs [get_ports {test_mode scan_en}]
+# test_mode and scan_en stay free here, and the resets are timed as in test
+# mode, so that the reset bypass, the scan enable network and every shift
+# hop are timed and repaired for hold. Their setup is judged by sign-off in
+# shift mode at 100 MHz, so the flow gives them 100 ps rather than 1.0's
+# 200 ps, which at 909 ps made the scan-enable tree the flow's worst setup
+# path (trial-1).
+set test_inputs [get_ports {test_mode scan_en rst_n presetn}]
 set_input_delay {*}$core_clock -max 100 $test_inputs
 set_input_delay {*}$core_clock -min 0   $test_inputs
 set_input_delay {*}$apb_clock  -max 100 -add_delay $test_inputs
