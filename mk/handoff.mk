@@ -125,7 +125,7 @@ $(HANDOFF_DIR)/%.gz: $(HANDOFF_DIR)/%
 # LEF abstract, netlist, pin order and integration SDC
 # ---------------------------------------------------------------------------
 $(handoff_abstract) &: $(handoff_input) $(HANDOFF_DIR)/platform.env flow/handoff_abstract.tcl flow/handoff_names.tcl \
-                       $(HANDOFF_MODES_DIR)/func.sdc constraints/wuc_common.tcl
+                       $(HANDOFF_MODES_DIR)/func.sdc constraints/wuc_common.tcl constraints/reset_ports.tcl
 	@$(call handoff_run,$(handoff_openroad) flow/handoff_abstract.tcl,,abstract)
 	@echo "handoff: $(handoff_abstract)"
 
@@ -137,7 +137,7 @@ $(HANDOFF_DIR)/wuc_%.spef: $(handoff_input) $(HANDOFF_DIR)/platform.env flow/han
 	@echo "handoff: $@"
 
 $(HANDOFF_DIR)/wuc_%.lib: $(handoff_input) $(HANDOFF_DIR)/platform.env flow/handoff_timing.tcl flow/handoff_names.tcl \
-                          $(HANDOFF_MODES_DIR)/handoff.sdc $(HANDOFF_MODES_DIR)/func.sdc constraints/wuc_common.tcl \
+                          $(HANDOFF_MODES_DIR)/handoff.sdc $(HANDOFF_MODES_DIR)/func.sdc constraints/wuc_common.tcl constraints/reset_ports.tcl \
                           $(if $(handoff_routed),$(HANDOFF_DIR)/wuc_%.spef)
 	@$(call handoff_run,$(handoff_openroad) flow/handoff_timing.tcl,HANDOFF_CORNER=$*,timing_$*)
 	@grep '^note' $(HANDOFF_LOGS)/timing_$*.log || true
@@ -207,7 +207,7 @@ $(HANDOFF_LOGS)/gds.rpt: $(HANDOFF_DIR)/wuc.gds $(HANDOFF_DIR)/wuc.lef
 HANDOFF_RUN       ?=
 HANDOFF_CHECKOUT  ?= .
 HANDOFF_COMMITTED := wuc.gds.gz wuc.lef wuc.v wuc_pins.csv wuc.sdc wuc_ss.lib wuc_ff.lib wuc_ss.spef.gz wuc_ff.spef.gz
-HANDOFF_COMMIT_DIR    ?= handoff
+HANDOFF_COMMIT_DIR    ?= handoff/1.2
 HANDOFF_GDS_GENERATOR ?= flow/finish,mk/handoff.mk
 
 .PHONY: handoff-commit

@@ -174,29 +174,29 @@ workload = "test=workload"
 # ---------------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "handoff/wuc.gds.gz"
+committed = "handoff/1.2/wuc.gds.gz"
 built     = "build/handoff/wuc.gds.gz"
 
 [[rebuilt]]
-committed = "handoff/wuc.lef"
+committed = "handoff/1.2/wuc.lef"
 built     = "build/handoff/wuc.lef"
 
 [[rebuilt]]
-committed = "handoff/wuc.v"
+committed = "handoff/1.2/wuc.v"
 built     = "build/handoff/wuc.v"
 
 [[rebuilt]]
-committed = "handoff/wuc_pins.csv"
+committed = "handoff/1.2/wuc_pins.csv"
 built     = "build/handoff/wuc_pins.csv"
 
 [[rebuilt]]
-committed = "handoff/wuc.sdc"
+committed = "handoff/1.2/wuc.sdc"
 built     = "build/handoff/wuc.sdc"
 
 [[rebuilt]]
-committed = "handoff/wuc_*.lib"
+committed = "handoff/1.2/wuc_*.lib"
 built     = "build/handoff/wuc_*.lib"
 
 [[rebuilt]]
-committed = "handoff/wuc_*.spef.gz"
+committed = "handoff/1.2/wuc_*.spef.gz"
 built     = "build/handoff/wuc_*.spef.gz"
