@@ -128,9 +128,10 @@ bring each clock to its pin with no slower edge than that.
 ----------
 
 Both resets are active low and may be asserted at any time. Each enters
-its domain through a two-stage synchronizer inside the block, so the top
-needs no reset synchronizer of its own. Each reset must be held low for
-the minimum time given below, with both clocks running.
+its domain through a two-stage synchronizer and a third register inside
+the block, so the top needs no reset synchronizer of its own. Each reset
+must be held low for the minimum time given below, with both clocks
+running.
 
 =============  =======  =================================================
 Reset          Minimum  Effect of this reset alone
@@ -141,9 +142,10 @@ Reset          Minimum  Effect of this reset alone
                         goes on
 =============  =======  =================================================
 
-The raw reset paths inside the block are bounded by one core period
-(1,000 ps) and have no hold check. The views give each reset a setup arc
-only. The full behaviour is given in the interface description, section 7.
+In functional operation the raw reset paths inside the block are bounded
+by one core period (1,000 ps) and have no hold check. The views give each
+reset a setup arc only. The full behaviour is given in the interface
+description, section 7.
 
 4 Port budgets
 ==============
@@ -370,12 +372,21 @@ delivered, and the top's pattern generation traces the chains in that
 netlist from the scan ports. The 46 spare flip-flops (section 10) are on
 no chain.
 
-In shift mode the top holds ``test_mode`` at 1, which also bypasses the
-reset synchronizers, and shifts at 100 MHz on both clocks. ``scan_en`` then
-has a 4 ns budget on both clocks, and every scan port 4 ns, 40% of the
-shift period. While ``scan_en`` is high every clock gate is open and every
-SRAM is disabled. In functional operation ``test_mode`` and ``scan_en``
-must be held at 0.
+In shift and capture the top holds ``test_mode`` at 1, and both clocks
+run at 100 MHz. Test mode bypasses the reset synchronizers, so ``rst_n``
+and ``presetn`` drive both domain resets straight from the ports and are
+scan-controlled inputs of the registers' reset logic. They are timed as
+``scan_en`` is, and each of the three has 4 ns of input delay against
+both clocks, 40% of the shift period, with hold checked. Every scan port
+also has 4 ns. While ``scan_en`` is high every clock gate is open and
+every SRAM is disabled. In functional operation ``test_mode`` and
+``scan_en`` must be held at 0.
+
+``clk`` and ``pclk`` are asynchronous, and the paths between them carry
+no hold check in test mode either. The tester must therefore pulse at
+most one of ``clk`` and ``pclk`` in each capture cycle, so that each
+capture takes one clock domain. Shift pulses both clocks, which is safe
+because every scan flip-flop then takes its scan input.
 
 9 Known limits
 ==============

@@ -99,18 +99,35 @@ In every cycle in which ``m_axis_tvalid`` is low, ``m_axis_tdata``,
 ------------
 
 The slave is APB3 on ``pclk``. It starts an access in any cycle in which
-``apb_psel`` is high and it is neither in an access nor completing one,
-whatever ``apb_penable`` is. It decodes the access in that cycle and
-loads ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` into flip-flops
-at the next edge, so an access to an APB register completes with no wait
-state. No path runs from an APB input to an APB output.
+``apb_psel`` is high, it is neither in an access nor completing one, and
+no APB reset stops it, whatever ``apb_penable`` is. It decodes the access
+in that cycle and loads ``apb_prdata``, ``apb_pready`` and
+``apb_pslverr`` into flip-flops at the next edge, so an access to an APB
+register completes with no wait state. No path runs from an APB input to
+an APB output.
 
 ``apb_pready`` is high for exactly one cycle at the end of each access.
 ``apb_prdata`` is zero except in the cycle in which a read completes, and
 ``apb_pslverr`` is zero except in the cycle in which a failed access
-completes. While ``presetn`` holds the slave in reset, ``apb_pready`` is
-low. An access whose setup phase falls in that time is held off and then
-completed normally once the slave leaves reset.
+completes.
+
+An APB reset stops the slave for the cycles given in section 7, in which
+it starts no access and gives no response. An access that is still in
+progress when the reset stops the slave, or whose setup phase falls in
+that time, therefore gets no response until the reset ends. A master that
+keeps such an access on the bus through the reset holds it, and the slave
+starts this held access after the reset with ``apb_penable`` already
+high. In normal operation the slave starts every access in its setup
+phase, so an access that it first sees with ``apb_penable`` high is a
+held one.
+
+A held read is answered as usual, and so is a held STATUS write or write
+to a register, whose data comes from the bus. A held MAP_COMMIT or
+WEIGHT_COMMIT ends at once with ``apb_pslverr`` and is not performed,
+because the reset has cleared the registers that it would send. Software
+writes those registers again and repeats the commit. The block thus never
+writes reset values that software did not ask for. What a held
+core-bound access does in the core is given in section 5.2.
 
 4.2 Register map
 ----------------
@@ -118,7 +135,8 @@ completed normally once the slave leaves reset.
 The registers are listed below. Addresses are byte addresses, and bits
 1:0 of ``apb_paddr`` are ignored. An access to any other address ends
 with ``apb_pslverr`` high, reads zero and changes nothing. Bits that are
-not listed read zero and ignore writes.
+not listed read zero and ignore writes. A write to ID or BLEND_CYCLES
+changes nothing and ends without ``apb_pslverr``.
 
 =======  ==============  ======  ============  ==============================================
 Offset   Name            Access  Reset         Function
@@ -148,7 +166,9 @@ the node in bits ``12n+11 : 12n`` (specification, section 6).
 
 The STATUS bits are given below. The sticky bits are set in the core and
 seen through two-stage synchronizers. Writing 1 to a sticky bit clears
-it in the core, and writing 0 leaves it.
+it in the core, and writing 0 leaves it. A STATUS read that starts after
+a STATUS write has completed shows the bits that the write cleared as 0,
+unless they were set again.
 
 =====  ============  ======  =====================================================
 Bit    Name          Access  Meaning
@@ -211,19 +231,30 @@ Core acknowledges first                      ends with ``apb_pslverr`` low; the
 
 An access that ends with ``apb_pslverr`` because of a core reset may
 still have been performed, if the core acted on it in the cycles just
-before its reset began. Software repeats such a write. A withdrawn
-request is never performed after the core leaves reset, because the
-minimum length of ``rst_n`` lets the request fall before the core's
-synchronizer is released.
+before its reset began. Software repeats such a write. After its own
+reset the core takes a request only once it has seen the synchronized
+request low. A withdrawn request, a request raised before the core reset
+and a request left in the APB side's request register at power-up are
+therefore not performed after the reset, in whatever order the two
+resets overlap.
 
-An APB reset while a request waits withdraws the request. The core
-captures a request within four ``clk`` cycles of seeing it, well before
-the earliest withdrawal one ``pclk`` cycle later, so a request that is out
-of the core's reset is always captured and performed. Its acknowledge
-then falls by itself once the request is low. A core-bound access that
-starts in the first cycle after ``presetn`` ends waits until the core's
-busy level has fallen (specification, section 8.2), and only then raises
-its request.
+An APB reset while a request waits withdraws the request. Counting
+``pclk`` edges as in section 7, a request is raised at the second edge
+after ``presetn`` falls at the latest and withdrawn at the fourth, and
+the core captures a request within four ``clk`` cycles of seeing it. A
+request that is out of the core's reset is therefore always captured and
+performed, once, with the data that software wrote. Its acknowledge then
+falls by itself once the request is low. An access that has not raised
+its request by the second edge raises none.
+
+If the access has not completed by the third edge and the master holds
+it through the reset, it ends after the reset by the rule of section
+4.1. A held commit ends with ``apb_pslverr`` and is not performed after
+the reset, a held BLEND_CYCLES read raises a new request and returns a
+new count, and a held STATUS write is performed again, which is
+harmless. The first core-bound access after an APB reset waits until the
+core's busy level has fallen (specification, section 8.2), and only then
+raises its request.
 
 5.3 Commands
 ------------
@@ -234,7 +265,8 @@ The four commands act in the core as given below.
 Command           Action in the core
 ================  ===============================================================
 STATUS write      clears the sticky bits written as 1
-BLEND_CYCLES      returns the counter in the acknowledge register
+BLEND_CYCLES      returns the counter as the core took it for the read
+                  (specification, section 8.2)
 WEIGHT_COMMIT     copies the four weights into the committed weights
 MAP_COMMIT        writes the 108-bit word to map GRID at NODE, then the slave
                   adds one to NODE, from 255 back to 0, in the same grid
@@ -254,10 +286,14 @@ Requests                                   Outcome
 =========================================  =====================================================
 Map write against a blend read of the      The blend read takes the cycle, and the write is
 same map                                   performed in the first cycle in which the blend
-                                           engine reads no map. Blend reads after it return the
-                                           new word. Which rows of a frame see a write made in
-                                           frame is free, so software writes the maps between
-                                           frames or accepts a mixed frame.
+                                           engine reads no map. A blend job reads the maps in
+                                           each of its cycles (window cycles 1 to
+                                           32 ceil(9 / LANES) at a frame start), so a write
+                                           that meets it is performed after the job, and no
+                                           node of that job sees it. Blend reads after the
+                                           write return the new word. Which rows of a frame see
+                                           a write made in frame is free, so software writes
+                                           the maps between frames or accepts a mixed frame.
 Weight commit against the frame-start      The latch takes the committed weights held at the
 latch                                      start of window cycle 0. A commit performed in
                                            window cycle 0 or later takes effect at the next
@@ -274,8 +310,12 @@ Handshake against ``rst_n``                Section 5.2.
 Handshake against ``presetn``              Section 5.2.
 STATUS write against a set of the same     The set wins and the bit stays 1 (section 4.3).
 sticky bit in the cycle of the clear
-APB access in the first cycle after        Held off, then completed normally (section 4.1).
-``presetn``
+APB access in progress when ``presetn``    Completed if it ends by the third ``pclk`` edge
+falls                                      (section 7). Otherwise it gets no response while the
+                                           reset stops the slave, and a held access ends after
+                                           the reset as sections 4.1 and 5.2 give.
+APB access in the first cycle after an     Started and completed normally (section 7).
+APB reset
 Pixel in the first cycle after ``rst_n``   Treated as between frames: a pixel with ``tuser``
                                            starts a window, any other is discarded.
 =========================================  =====================================================
@@ -283,21 +323,39 @@ Pixel in the first cycle after ``rst_n``   Treated as between frames: a pixel wi
 7 Resets
 ========
 
+Each reset port passes a two-stage synchronizer on the clock of its
+domain and then a third register, which gives the domain's synchronized
+reset. The edges of the domain's clock are counted from the fall of the
+port, which lies between edge 0 and edge 1. The synchronized reset is
+asserted from the third edge, and the domain's registers clear at the
+fourth. From the third edge ``s_axis_tready`` (core) and ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` (APB) are low, and no APB access
+starts after the second edge. An access whose setup phase ends at the
+second edge still starts there, and it completes at the third if it is
+to an APB register. In every cycle in which a domain's synchronized reset
+is asserted, no port of that domain accepts a transfer, and no transfer
+completes at the edge at which the registers clear.
+
+After the port rises, with its edges counted in the same way, the
+synchronized reset is released after the third edge. The registers stay
+clear through the third edge, and from the fourth edge the logic runs.
+The earliest APB access starts at the fourth ``pclk`` edge, at which its
+setup phase ends. The APB reset therefore stops the slave from the third
+edge after ``presetn`` falls until the fourth edge after it rises. Every
+output comes from a flip-flop in reset as well.
+
 What each reset alone does is given below.
 
 =============  ===============================================================================
 Reset          Effect
 =============  ===============================================================================
-``rst_n``      The synchronized reset is asserted at the second ``clk`` edge after the port
-               falls, and the core's registers clear at the third. The core leaves reset in
-               the same way after the port rises. ``s_axis_tready`` and ``m_axis_tvalid`` are low, and the output
-               tags and data are zero. Pixels in the pipeline are lost. The map and error
-               SRAMs keep their contents. The APB side sees the core-reset flag and fails
-               core-bound accesses. After the reset the block is between frames.
-``presetn``    From the third ``pclk`` edge after it falls until the third edge after it rises,
-               the APB registers hold their reset values, ``apb_pready`` is low and a waiting
-               request is withdrawn. The pixel stream continues, and the committed weights,
-               the maps and the sticky STATUS bits are kept.
+``rst_n``      ``s_axis_tready`` and ``m_axis_tvalid`` are low, and the output tags and data
+               are zero. Pixels in the pipeline are lost. The map and error SRAMs keep their
+               contents. The APB side sees the core-reset flag and fails core-bound accesses.
+               After the reset the block is between frames.
+``presetn``    The APB registers hold their reset values, and a waiting request is withdrawn.
+               The pixel stream continues, and the committed weights, the maps and the sticky
+               STATUS bits are kept.
 =============  ===============================================================================
 
 The minimum lengths are 25 ns for ``rst_n`` and 20 ns for ``presetn``,
@@ -306,13 +364,13 @@ with both clocks running (specification, section 3.2).
 8 Scan
 ======
 
-In test mode (``test_mode`` high) the reset synchronizers are bypassed.
-While ``scan_en`` is high every clock gate is open and every SRAM's chip
-enable is low. Chains 0 to 6 are on ``clk`` and chain 7 on ``pclk``. Each
-chain runs from ``scan_in[i]`` to ``scan_out[i]``, and its data is
-inverted an odd or even number of times, as the chain's length gives
-(``runs/``). In the RTL the scan outputs are tied low. The chains are
-added after synthesis.
+In test mode (``test_mode`` high) both domain resets come straight from
+the ports. While ``scan_en`` is high every clock gate is open and every
+SRAM's chip enable is low. Chains 0 to 6 are on ``clk`` and chain 7 on
+``pclk``. Each chain runs from ``scan_in[i]`` to ``scan_out[i]``, and its
+data is inverted an odd or even number of times, as the chain's length
+gives (``runs/``). In the RTL the scan outputs are tied low. The chains
+are added after synthesis.
 
 9 Differences from release 1.0
 ==============================

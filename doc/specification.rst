@@ -99,8 +99,15 @@ passes through the crossing unit (section 8.2).
 Every flip-flop has a synchronous reset or none, because the ASAP7 scan
 flip-flops have no asynchronous reset. Each reset port can fall at any
 time and enters its domain through a two-stage synchronizer of plain
-flip-flops. In test mode the synchronizer output is bypassed and the port
-drives the domain reset directly, so that scan patterns control it.
+flip-flops and a third register, whose output is the domain's
+synchronized reset. A stop taken from the second synchronizer stage and
+the third register holds the register of ``s_axis_tready`` and the APB
+response registers at zero, and keeps the APB slave from starting an
+access, from one edge before the synchronized reset is asserted until it
+is released. No port therefore accepts a transfer while its domain is in
+reset (interface description, section 7). In test mode the synchronizers
+and the third register are bypassed and the port drives the domain reset
+directly, so that scan patterns control it.
 
 Each reset must be held low for a minimum time, given below. The need is
 three cycles of the other domain's clock, which lets the other domain see
@@ -124,9 +131,10 @@ that needs the core ends with ``apb_pslverr`` (interface description,
 section 5).
 
 An APB reset alone (``presetn``) clears the APB registers and the APB half
-of the crossing. A core-bound request that is in flight is withdrawn. The
-core completes a map write that it has already started and performs none
-that it has not, and the pixel stream continues without a break.
+of the crossing. A core-bound request that is in flight is withdrawn.
+The core still performs a request that it has already taken, once, even
+a map write that waits behind blend reads. The pixel stream continues
+without a break.
 
 3.3 Modes
 ---------
@@ -347,7 +355,11 @@ below 1919                                 ends and the block is between frames
 No ``tlast`` on           LINE_ERROR       the pixel is processed; the frame
 column 1919                                ends and the block is between frames
 ``tuser`` in frame, on    EARLY_FRAME      the pixel is accepted and held; the
-any pixel but (0, 0)                       frame ends and a window starts
+any pixel but (0, 0)                       frame ends and a window starts, the
+                                           line that it ends is not checked,
+                                           and the held pixel's own line is
+                                           checked at its release, as pixel
+                                           (0, 0)
 ========================  ===============  ====================================
 
 An early ``tuser`` transfers, because ``tready`` is high in frame. The
@@ -389,7 +401,9 @@ row-store write is eight cycles, so the last write comes
 ``32 ceil(9 / LANES) + 8`` cycles after the latch: 168 at two lanes and 104
 at three or four. The status register BLEND_CYCLES gives the number of
 cycles from the weight latch (cycle 0) to the cycle of the last of these
-writes. ``LANES`` is 3, set from the first synthesis (``runs/``).
+writes. Until that write it counts up from the latch, so an earlier read
+returns the cycles so far. ``LANES`` is 3, set from the first synthesis
+(``runs/``).
 
 Each line's work starts when pixel (0, y) transfers. The engine first
 writes the strip of line y + 1, which needs rows r and r + 1 of that line,
@@ -539,10 +553,18 @@ acknowledge handshake. The APB side raises the request with a command
 (map write, weight commit, status clear, counter read). The command and
 its data are held in APB registers that do not change until the access
 ends. The core synchronizes the request in two stages, captures the
-command and data, performs it and raises the acknowledge, which carries
-the counter value for a read in a core register held while the
-acknowledge is high. The APB side synchronizes the acknowledge, ends the
-access and drops the request, and the core drops the acknowledge.
+command and data, performs it and raises the acknowledge. The APB side
+synchronizes the acknowledge, ends the access and drops the request, and
+the core drops the acknowledge. After its own reset the core captures a
+request only once it has seen the synchronized request low (interface
+description, section 5.2).
+
+The acknowledge of a BLEND_CYCLES read carries the counter in a core
+register that is loaded when the core takes the read and is held until
+the core takes the next read. The register has no reset, so a core reset
+never changes the word while the APB side can still take the
+acknowledge, and a read that ends with ``apb_pslverr`` low returns the
+count that the core took for it.
 
 The core also returns a busy level, which is high from the capture of a
 request until the acknowledge falls, through its own two-stage
@@ -560,14 +582,16 @@ crosses as the level of ``rst_n`` through a two-stage synchronizer on
 8.3 Blend engine
 ----------------
 
-The sequencer issues one node at a time. For a blend it reads the node
-from all four maps at once, and the lanes take the node's nine
-coefficients ``LANES`` at a time from the map read register. For an
-interpolation it reads the node's two halves from ``rows_even`` and
-``rows_odd`` and hands ``LANES`` coefficients a cycle to the tail's
-interpolators. Results are gathered into 126-bit node values and written
-to the row store in two halves, and to the strip as interval words once
-both of an interval's nodes are complete.
+The sequencer issues one node at a time, for ceil(9 / LANES) cycles. For
+a blend it reads the node from all four maps in each of these cycles, so
+that the map read register needs no hold, and the lanes take the node's
+nine coefficients ``LANES`` at a time from that register. The maps are
+thus read in every cycle of a blend job. For an interpolation it reads
+the node's two halves from ``rows_even`` and ``rows_odd`` and hands
+``LANES`` coefficients a cycle to the tail's interpolators. Results are
+gathered into 126-bit node values and written to the row store in two
+halves, and to the strip as interval words once both of an interval's
+nodes are complete.
 
 The strip has one port. A read for the interpolator takes priority, and a
 strip write that meets one waits a cycle in the tail. The interpolator
