@@ -224,19 +224,25 @@ module wuc_tb;
         end
     end
 
-    // A reset input clears its domain's registers at the third edge after
-    // it falls, and they stay clear until the third edge after it rises.
-    // The cycles before the third edge after the fall are left unchecked.
+    // A reset input stops its domain's ports from the third edge after it
+    // falls and clears the registers at the fourth. They are cleared at
+    // every edge up to the third after it rises, so the fourth edge is the
+    // first to act. The functions are read at falling edges, where a count
+    // of n edges stands for the cycle that edge n begins.
     function automatic bit core_in_reset();
-        return (!rst_n && core_low_edges >= 3) || (rst_n && core_high_edges < 2);
+        return (!rst_n && core_low_edges >= 4) || (rst_n && core_high_edges < 3);
+    endfunction
+
+    function automatic bit core_stopping();
+        return !rst_n && core_low_edges == 3;
     endfunction
 
     function automatic bit core_entering_reset();
-        return !rst_n && core_low_edges < 3;
+        return !rst_n && core_low_edges < 4;
     endfunction
 
     function automatic bit apb_in_reset();
-        return (!presetn && apb_low_edges >= 3) || (presetn && apb_high_edges < 3);
+        return (!presetn && apb_low_edges >= 3) || (presetn && apb_high_edges < 4);
     endfunction
 
     // =======================================================================
@@ -541,6 +547,11 @@ module wuc_tb;
     int            limited_entry   = 0;
     int            passes          = 1;
 
+    // Core reset seen at the output, and the clk edge of the latest transfer
+    int            clear_edge      = -1;
+    int            output_clears   = 0;
+    int            last_transfer   = -1;
+
     function automatic void start_window(bit early, int start);
         stream_state = S_WINDOW;
         window_early = early;
@@ -739,15 +750,35 @@ module wuc_tb;
 
     always @(negedge clk) begin
         bit   in_reset;
+        bit   stopping;
         bit   entering;
         bit   ready;
+        bit   due;
         logic [31:0] word;
 
         in_reset = core_in_reset();
+        stopping = core_stopping();
         entering = core_entering_reset();
         ready    = s_axis_tready;
+        due      = path_cycle.size() > 0 && cycle - path_cycle[0] >= LATENCY;
         if (in_reset)
             core_armed = 1'b1;
+
+        // The output register clears at the same edge as the input register,
+        // so the first pixel missing from the output after rst_n falls marks
+        // that edge. No pixel may transfer at it or later.
+        if (rst_n) begin
+            clear_edge = -1;
+        end else if (core_armed && clear_edge < 0 && due && !m_axis_tvalid) begin
+            clear_edge = cycle;
+            output_clears++;
+            if (core_low_edges < 4)
+                fail($sformatf("output register cleared at clk edge %0d after rst_n fell, expected edge 4",
+                               core_low_edges));
+            if (last_transfer >= clear_edge)
+                fail($sformatf("pixel transferred at clk edge %0d after rst_n fell, at which the core reset cleared the output register",
+                               core_low_edges - cycle + last_transfer));
+        end
 
         // Input side
         if (in_reset) begin
@@ -765,14 +796,16 @@ module wuc_tb;
             end
             if (ready)
                 fail("s_axis_tready high while the core is in reset");
-        end else if (core_armed && !entering) begin
+        end else if (core_armed) begin
             if (stream_state == S_RESET) begin
                 stream_state   = S_BETWEEN;
                 ready_expected = 1'b0;
                 for (int b = 0; b < STICKY_BITS; b++)
                     clear_to[b] = $realtime;
             end
-            if (ready !== ready_expected)
+            if (stopping && ready)
+                fail("s_axis_tready high after the third clk edge after rst_n fell");
+            else if (!stopping && ready !== ready_expected)
                 fail($sformatf("s_axis_tready is %0d, expected %0d (%s)", ready, ready_expected, state_text()));
         end
 
@@ -794,8 +827,10 @@ module wuc_tb;
         // Transfer and next tready
         if (!in_reset) begin
             beat_taken = beat_valid && ready;
-            if (beat_taken)
+            if (beat_taken) begin
                 transfers++;
+                last_transfer = cycle + 1;
+            end
             model_step(beat_valid, beat, ready, cycle);
         end else begin
             beat_taken = 1'b0;
@@ -1905,6 +1940,147 @@ module wuc_tb;
         end
     endtask
 
+    // presetn falls with a WEIGHT1 write set up on one of the first four
+    // pclk edges after it, from a master that is not reset. An access set up
+    // on the first or second edge completes at once, and the reset then
+    // clears the register. A later one is held off and served with its data
+    // at the fourth edge after presetn rises.
+    task automatic presetn_fall_sweep();
+        for (int i = 1; i <= 4; i++) begin
+            int          ticket;
+            int          slot;
+            real         start;
+            real         setup_edge;
+            real         served;
+            logic [31:0] value;
+
+            value = 32'h0000_0100 + 32'(i);
+            @(posedge pclk);
+            start      = $realtime;
+            setup_edge = start + PCLK_NS * real'(i);
+            if (i == 1)
+                apb_queue(1'b1, WEIGHT1, value, ticket);
+            #(1.0);
+            drop_resets(1'b0, 1'b1);
+            fork
+                raise_resets(1'b0, 1'b1);
+            join_none
+            if (i > 1) begin
+                #(setup_edge - PCLK_NS + 0.1 - $realtime);
+                apb_queue(1'b1, WEIGHT1, value, ticket);
+            end
+            apb_wait(ticket);
+            slot = ticket % APB_SLOTS;
+            if (slot_setup[slot] > setup_edge + 0.01 || slot_setup[slot] < setup_edge - 0.01)
+                fail($sformatf("bench: WEIGHT1 write set up at %0.2f ns, planned %0.2f ns", slot_setup[slot], setup_edge));
+
+            served = i <= 2 ? setup_edge : first_edge_after(apb_fall_time + APB_RESET_NS) + 3.0 * PCLK_NS;
+            if (slot_error[slot])
+                fail($sformatf("WEIGHT1 write set up on pclk edge %0d after presetn fell ended with apb_pslverr", i));
+            if (slot_loaded[slot] > served + 0.01 || slot_loaded[slot] < served - 0.01)
+                fail($sformatf("WEIGHT1 write set up on pclk edge %0d after presetn fell completed at %0.2f ns, expected %0.2f ns",
+                               i, slot_loaded[slot], served));
+            while (!presetn)
+                @(posedge pclk);
+            read_expect(WEIGHT1, i <= 2 ? 32'd0 : value);
+            read_expect(WEIGHT0, 32'h0000_1000);
+        end
+        write_ok(WEIGHT1, 32'd0);
+    endtask
+
+    // A commit that the master holds through presetn, as a master that is
+    // not reset with the slave does. presetn falls either in its first
+    // access cycle, after the core has taken the request, or two cycles
+    // ahead of its setup phase, which then lies inside the reset. Either
+    // way the slave ends it with apb_pslverr at the fourth edge after
+    // presetn rises and raises no request for it.
+    task automatic held_commit(input bit map_write, input bit setup_in_reset);
+        int    ticket;
+        int    slot;
+        real   setup_edge;
+        real   served;
+        string name;
+        string when;
+
+        name = map_write ? "MAP_COMMIT" : "WEIGHT_COMMIT";
+        when = "before the fall";
+        if (setup_in_reset)
+            when = "in the reset";
+        @(posedge pclk);
+        if (setup_in_reset) begin
+            setup_edge = $realtime + 3.0 * PCLK_NS;
+            #(1.0);
+            drop_resets(1'b0, 1'b1);
+            fork
+                raise_resets(1'b0, 1'b1);
+            join_none
+            repeat (2)
+                @(posedge pclk);
+            apb_queue(1'b1, map_write ? MAP_COMMIT : WEIGHT_COMMIT, 32'd1, ticket);
+        end else begin
+            setup_edge = $realtime + PCLK_NS;
+            apb_queue(1'b1, map_write ? MAP_COMMIT : WEIGHT_COMMIT, 32'd1, ticket);
+            #(PCLK_NS + 1.2);
+            drop_resets(1'b0, 1'b1);
+            fork
+                raise_resets(1'b0, 1'b1);
+            join_none
+        end
+        apb_wait(ticket);
+        slot = ticket % APB_SLOTS;
+        if (slot_setup[slot] > setup_edge + 0.01 || slot_setup[slot] < setup_edge - 0.01)
+            fail($sformatf("bench: %s set up at %0.2f ns, planned %0.2f ns", name, slot_setup[slot], setup_edge));
+
+        served = first_edge_after(apb_fall_time + APB_RESET_NS) + 3.0 * PCLK_NS;
+        if (!slot_error[slot])
+            fail($sformatf("%s held through presetn, set up %s, ended OKAY", name, when));
+        if (slot_loaded[slot] > served + 0.01 || slot_loaded[slot] < served - 0.01)
+            fail($sformatf("%s held through presetn completed at %0.2f ns, expected %0.2f ns",
+                           name, slot_loaded[slot], served));
+        while (!presetn)
+            @(posedge pclk);
+        check_apb_reset_values();
+    endtask
+
+    // Held commits before the stream. The frame then shows every map word
+    // and weight that the core wrote: a word that the core had taken lands,
+    // a repeat by software lands, a commit set up in the reset does nothing,
+    // and no commit of the reset values follows any of them.
+    task automatic held_commit_trials();
+        int          grid;
+        logic [51:0] other;
+
+        grid  = heavy_grid();
+        other = (weight_mem[0] == {4{13'd1024}}) ? 52'd4096 : {4{13'd1024}};
+
+        // Map word taken by the core, over a wrong one
+        write_map_word(grid, 3, ~map_mem[grid * 256 + 3]);
+        stage_map_word(grid, 3, map_mem[grid * 256 + 3]);
+        held_commit(1'b1, 1'b0);
+
+        // Wrong word taken by the core, then software's repeat
+        stage_map_word(grid, 9, ~map_mem[grid * 256 + 9]);
+        held_commit(1'b1, 1'b0);
+        write_map_word(grid, 9, map_mem[grid * 256 + 9]);
+
+        // Wrong word set up in the reset
+        stage_map_word(grid, 12, ~map_mem[grid * 256 + 12]);
+        held_commit(1'b1, 1'b1);
+
+        // The same three for the weights. The set taken by the core comes
+        // last, so that the frame runs on it.
+        stage_weights(other);
+        held_commit(1'b0, 1'b0);
+        commit_weights(weight_mem[0]);
+
+        stage_weights(other);
+        held_commit(1'b0, 1'b1);
+
+        commit_weights(other);
+        stage_weights(weight_mem[0]);
+        held_commit(1'b0, 1'b0);
+    endtask
+
     // =======================================================================
     // Run: stream_errors
     // =======================================================================
@@ -2527,6 +2703,99 @@ module wuc_tb;
     endtask
 
     // =======================================================================
+    // Run: reset_core, own pixels after the stream
+    // =======================================================================
+
+    // rst_n falls in a frame while the output streams and the source goes
+    // on presenting pixels, at four phases against clk. The output must
+    // show where the core reset cleared the pixel registers.
+    task automatic reset_in_stream();
+        for (int i = 0; i < 4; i++) begin
+            int clears;
+            own_between();
+            own_beats.push_back(own_pixel(1'b1, 1'b0, PLAIN_LEVEL));
+            for (int p = 0; p < 60; p++)
+                own_beats.push_back(own_pixel(1'b0, 1'b0, PLAIN_LEVEL + 12'(p)));
+            wait (stream_state == S_FRAME);
+            repeat (30)
+                @(posedge clk);
+            #(period_ns * (0.1 + 0.2 * real'(i)));
+            clears = output_clears;
+            pulse_resets(1'b1, 1'b0);
+            if (output_clears != clears + 1)
+                fail("bench: the output was not streaming when rst_n fell");
+            wait_core_flag_clear();
+        end
+    endtask
+
+    // BLEND_CYCLES reads in a frame, each with rst_n falling from 0.1 to
+    // 15.1 ns ahead of the pclk edge at which the read completes when left
+    // alone. A read must return the count that the read before it
+    // returned, or end with apb_pslverr.
+    localparam int BLEND_RESET_STEPS = 31;
+
+    task automatic reset_around_blend_reads();
+        int okay;
+        int failed;
+        okay   = 0;
+        failed = 0;
+        for (int i = 0; i < BLEND_RESET_STEPS; i++) begin
+            int          ticket;
+            int          slot;
+            real         lead;
+            real         span;
+            real         done_edge;
+            logic [31:0] count;
+
+            lead = 0.1 + 0.5 * real'(i);
+            own_between();
+            own_beats.push_back(own_pixel(1'b1, 1'b0, PLAIN_LEVEL));
+            wait (stream_state == S_FRAME);
+
+            // Count and completion of a read left alone
+            apb_queue(1'b0, BLEND_CYCLES, '0, ticket);
+            apb_wait(ticket);
+            slot  = ticket % APB_SLOTS;
+            count = slot_rdata[slot];
+            span  = slot_loaded[slot] - slot_setup[slot];
+            if (slot_error[slot] || count < BLEND_FLOOR || count > BLEND_LIMIT)
+                fail($sformatf("BLEND_CYCLES read in a frame: apb_pslverr %0d, data %08h", slot_error[slot], count));
+            repeat (4)
+                @(posedge pclk);
+
+            // The same read with rst_n falling ahead of its completion
+            apb_queue(1'b0, BLEND_CYCLES, '0, ticket);
+            wait_setup_driven(ticket);
+            slot      = ticket % APB_SLOTS;
+            done_edge = slot_setup[slot] + span;
+            #(done_edge - lead - $realtime);
+            drop_resets(1'b1, 1'b0);
+            fork
+                raise_resets(1'b1, 1'b0);
+            join_none
+            apb_wait(ticket);
+            if (slot_error[slot]) begin
+                failed++;
+            end else begin
+                okay++;
+                if (slot_rdata[slot] !== count)
+                    fail($sformatf("BLEND_CYCLES read with rst_n falling %0.2f ns ahead of its completion ended OKAY with %08h, expected %08h",
+                                   lead, slot_rdata[slot], count));
+                if (slot_loaded[slot] > done_edge + 0.01 || slot_loaded[slot] < done_edge - 0.01)
+                    fail($sformatf("bench: BLEND_CYCLES read completed at %0.2f ns, planned %0.2f ns",
+                                   slot_loaded[slot], done_edge));
+            end
+            while (!rst_n)
+                @(posedge pclk);
+            wait_core_flag_clear();
+        end
+        if (okay == 0 || failed == 0)
+            fail($sformatf("bench: BLEND_CYCLES reads cut by rst_n: %0d OKAY and %0d PSLVERR, both expected", okay, failed));
+        $display("BENCH %s: BLEND_CYCLES reads with rst_n falling 0.1 to %0.1f ns ahead of their completion: %0d OKAY with the count, %0d PSLVERR",
+                 test_name, 0.1 + 0.5 * real'(BLEND_RESET_STEPS - 1), okay, failed);
+    endtask
+
+    // =======================================================================
     // Main sequence
     // =======================================================================
 
@@ -2610,6 +2879,10 @@ module wuc_tb;
         if (is_test("resets_both"))
             reset_trials();
         commit_weights(weight_mem[0]);
+        if (is_test("reset_apb")) begin
+            presetn_fall_sweep();
+            held_commit_trials();
+        end
         if (is_test("apb"))
             stage_without_commit();
         if (is_test("frames") && default_commits)
@@ -2660,6 +2933,19 @@ module wuc_tb;
             wait (next_in >= n_in && !beat_valid);
             repeat (LATENCY + 20)
                 @(posedge clk);
+        end
+
+        // Own pixels of the reset_core run: core resets in mid-stream and
+        // around BLEND_CYCLES reads
+        if (is_test("reset_core")) begin
+            lock_apb();
+            own_stream = 1'b1;
+            reset_in_stream();
+            reset_around_blend_reads();
+            own_between();
+            wait_drained();
+            own_stream = 1'b0;
+            unlock_apb();
         end
 
         // Own pixels of the limited run: W1C independence and the reset sweep
