@@ -54,18 +54,11 @@ record function $?
 make --no-print-directory xcheck > build/ci/xcheck.log 2>&1
 record xcheck $?
 
-# The 1.1 GHz grade on its own RTL, at its clock and, for coverage and
-# mutants while the locked bench's limited run stands open at 0.909 ns, at
-# 1.0 ns
+# The 1.1 GHz grade on its own RTL at its clock
 signoff run signoff/wuc_1100mhz.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function-1100mhz > build/ci/function-1100mhz.log 2>&1
 status=$?
 [ $status -eq 0 ] && signoff_verdict build/ci/function-1100mhz.log
 record function-1100mhz $?
-
-signoff run signoff/wuc_1100mhz_rtl.toml --only design,bench,coverage,mutants -j 6 --out build/signoff/ci-function-1100mhz-rtl > build/ci/function-1100mhz-rtl.log 2>&1
-status=$?
-[ $status -eq 0 ] && signoff_verdict build/ci/function-1100mhz-rtl.log
-record function-1100mhz-rtl $?
 
 make --no-print-directory grade-xcheck > build/ci/xcheck-1100mhz.log 2>&1
 record xcheck-1100mhz $?

@@ -182,10 +182,19 @@ module wuc_tb;
     // Clocks
     // =======================================================================
 
+    // The two phases are whole picoseconds that add up to period_ns, so that
+    // clk keeps the planned edges at an odd period such as 0.909 ns.
     initial begin
+        real low_ns;
+        real high_ns;
         if (!$value$plusargs("period_ns=%f", period_ns))
             period_ns = 1.0;
-        forever #(period_ns / 2.0) clk = ~clk;
+        low_ns  = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+        high_ns = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - low_ns;
+        forever begin
+            #(low_ns) clk = 1'b1;
+            #(high_ns) clk = 1'b0;
+        end
     end
 
     // The pclk edges sit 0.35 ns off the clk edges so that no edge of the
