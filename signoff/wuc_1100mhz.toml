@@ -83,6 +83,11 @@ input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
+name      = ["rst_n", "presetn"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
