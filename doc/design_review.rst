@@ -197,9 +197,9 @@ The findings are listed below, with the latest outcome and its run.
    * - R11-7
      - The bench list missed both resets together, resets in each cycle of the clear transfer, a clear withdrawn by ``presetn``, a status write while the core is busy, bit 5 read as 0 under the core-reset flag, the independence of the sticky bits and a method for a set and a clear in one cycle; the four-state check did not look at the read data of STATUS.
      - medium
-     - Bench cases added in the 1.1 patch within the twelve runs, and the four-state check of 1.1 reads STATUS and ID data in the completion cycle (verification, section 9).
+     - Bench cases added in the 1.1 patch within the twelve runs, and the four-state check of 1.1 reads STATUS and ID data in the completion cycle (verification, sections 2.2 and 9).
      - ``make eco11-bench``, ``make eco11-xcheck`` and the 1.1 function sign-off with coverage and mutants.
-     - Passes: all twelve 1.1 runs, the four-state check, 99.6% and 99.0% coverage and 29 of 30 and 20 of 20 mutants; the cases fail on hand-made faults of the RTL (verification, section 9).
+     - Passes: all twelve 1.1 runs, the four-state check, 99.6% and 99.0% coverage and 29 of 30 and 20 of 20 mutants; the cases fail on hand-made faults of the RTL (verification, sections 2.2 and 6.5).
 
 4 1.1 GHz Grade
 ===============

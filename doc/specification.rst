@@ -962,8 +962,8 @@ without the exceptions, for setup and for hold in both modes, and none of
 them is timed by a delay bound. They keep the single-cycle check at
 their clock's period (1 ns and 5 ns in func, 10 ns in shift).
 
-13 Release 1.1
-==============
+13 Releases 1.1 and 1.2
+=======================
 
 Release 1.1 adds the sticky status bit LIMITED (STATUS bit 5) and changes
 the revision in the ID register from 0x01 to 0x02. Nothing else changes
@@ -988,13 +988,12 @@ core-reset flag is high. Its new registers are one flip-flop on ``clk``
 for the sticky bit, one for the clear pulse, two synchronizer stages on
 ``pclk`` and one staged clear bit on ``pclk``, 5 in all.
 
-The change is made in metal only on the released routed database, with
-spare cells that release 1.0 placed for this purpose, so no cell is
-added, removed, moved or resized (wuc Release 1.1 Change Plan, sections 3
-to 6). The cell count, floorplan, clock and power figures of sections 8.5
-to 12 were taken on the release 1.0 database. The 1.0 RTL and testbench
-stay as they are, and the 1.1 change is kept as patches that make applies
-to a copy of them (``make eco11-src``).
+Release 1.1 was made in metal only on the released routed database of
+1.0, with spare cells that release 1.0 placed for this purpose (wuc
+Release 1.1 Change Plan, sections 3 to 6). Release 1.2 is the 1.1
+function with the reset rules of sections 3.2 and 8.2, laid out anew
+from the RTL with the flow of release 1.0. The RTL and testbench of the
+block are those of release 1.2.
 
 14 1.1 GHz grade
 ================
@@ -1009,11 +1008,9 @@ in the same place. ``pclk`` stays at 200 MHz, and both clocks shift at
 100 MHz. The latency stays at 11 cycles, and the error feedback of the
 dither stays a one-cycle loop (section 7.2).
 
-The 1.1 RTL is synthesized for the grade, so every flip-flop is a scan
-flip-flop in a chain, and the five flip-flops without scan of release 1.1
-do not return. Releases 1.0 and 1.1 still rebuild bit for bit. The RTL
-changes of the grade are a patch that make applies to a copy of the 1.1
-sources. Its period and its clock and flow settings sit in a build variant
+The block's RTL is synthesized for the grade, so every flip-flop is a
+scan flip-flop in a chain. The RTL changes of the grade are a patch that
+make applies to a copy of the block's sources. Its period and its clock and flow settings sit in a build variant
 of its own or behind switches whose default is that of release 1.0, and
 its flow, func, shift and view constraints in a folder of their own.
 
@@ -1246,9 +1243,9 @@ balanced within one flip-flop.
 14.9 Build and verification
 ---------------------------
 
-The grade passes the locked bench of release 1.1 unchanged. Its sign-off
-configuration holds the limits of release 1.0 at 909 ps, with the 1.0 die
-area as a goal. In CI the flow of the grade through placement, its
-floorplan and scan check and its early sign-off take the place of those
-of release 1.0, and releases 1.0 and 1.1 are shown by their release runs
-(design review, finding G5). CI keeps its aim of 20 minutes.
+The grade passes the block's testbench unchanged at 0.909 ns. Its
+sign-off configuration holds the limits of release 1.0 at 909 ps, with
+the 1.0 die area as a goal. In CI the flow of the grade through
+placement, its floorplan and scan check and its early sign-off take the
+place of those of the block (design review, finding G5). CI keeps its aim
+of 20 minutes.
