@@ -140,9 +140,10 @@ without a break.
 ---------
 
 The two modes are given below. In the shift mode only ``test_mode`` is
-held constant. The input ``scan_en`` is timed on both 100 MHz clocks, so
-that the scan enable network, the clock gates' test enables and every
-shift hop are timed and repaired for hold.
+held constant. The inputs ``scan_en``, ``rst_n`` and ``presetn`` are
+timed on both 100 MHz clocks, so that the scan enable network, the clock
+gates' test enables, the reset logic and every shift hop are timed and
+repaired for hold.
 
 =========  =============  ===========  ===========================================
 Mode       ``test_mode``  ``scan_en``  Purpose
@@ -852,7 +853,8 @@ SLVT               35% of cells                          own script
 IR drop            2% per rail                           M8 and M9 mesh
 Scan ports         40% of the clock period               4 ns at 100 MHz shift, chains 0 to 6 on ``clk``
 ``scan_en``        4 ns input delay on both clocks       shift mode only, held at 0 in func
-Crossings, resets  one core period, no hold check        ``set_max_delay``, both directions and resets
+Resets in shift    4 ns input delay on both clocks       hold checked, as ``scan_en``
+Crossings, resets  one core period, no hold check        ``set_max_delay``, both directions, resets in func
 Input driver       ``BUFx4_ASAP7_75t_R``                 every input, clocks included
 Output load        4 fF                                  every output
 OCV derate         5% early and late                     10% on the SRAMs, typical view only
@@ -916,48 +918,52 @@ fails where one is over the limit or where the SDC sets none.
 12.2 Timing exceptions
 ----------------------
 
-Both modes share six path exceptions, and case analysis sets each mode
-(section 3.3). The exceptions bound the reset ports and the crossings by
-one core period with ``set_max_delay -ignore_clock_latency`` and cut their
-hold checks, as the budget table states. The next table gives the
-endpoints that each exception covers in each mode. An endpoint counts
-when at least one of its paths matches. The counts were taken on route-4
-with the parasitics of signoff-5 at SS by the project's exception check
-(``make check-exceptions``).
+Both modes share four path exceptions, which bound the crossings by one
+core period with ``set_max_delay -ignore_clock_latency`` and cut their
+hold checks. The functional mode adds two more for the reset ports, a
+bound of one core period and a hold cut, as the budget table states. In
+shift the reset ports are timed like ``scan_en`` instead, with an input
+delay on both clocks and a hold check. Case analysis sets each mode
+(section 3.3). The next table gives the endpoints that each exception
+covers in each mode. An endpoint counts when at least one of its paths
+matches. The counts were taken on the final database of route-6 with its
+own extraction at SS by the project's exception check (``make
+check-exceptions``).
 
 =============================  ========================  ========  ========
 Exception                      Paths                     func      shift
 =============================  ========================  ========  ========
-``set_max_delay``, one period  from ``rst_n``,           3         501
+``set_max_delay``, one period  from ``rst_n``,           3         \-
                                ``presetn``
-``set_false_path -hold``       from ``rst_n``,           3         501
+``set_false_path -hold``       from ``rst_n``,           3         \-
                                ``presetn``
-``set_max_delay``, one period  ``pclk`` to ``clk``       121       5,231
-``set_false_path -hold``       ``pclk`` to ``clk``       121       5,231
-``set_max_delay``, one period  ``clk`` to ``pclk``       16        361
-``set_false_path -hold``       ``clk`` to ``pclk``       16        361
+``set_max_delay``, one period  ``pclk`` to ``clk``       121       5,518
+``set_false_path -hold``       ``pclk`` to ``clk``       121       5,518
+``set_max_delay``, one period  ``clk`` to ``pclk``       17        688
+``set_false_path -hold``       ``clk`` to ``pclk``       17        688
 ``set_case_analysis``          ``test_mode``             0         0
 ``set_case_analysis``          ``scan_en``               0         \-
 =============================  ========================  ========  ========
 
-In func the reset bounds reach only the first stages of the three
-reset synchronizers. In shift ``test_mode`` bypasses the synchronizers,
-so the reset ports reach the reset logic of 501 registers directly. The
-crossing bounds in shift also cover the copy of ``scan_en`` that is timed
-on the other clock: 5,110 scan-enable endpoints on ``clk`` are reached
-from its ``pclk`` input delay and 345 on ``pclk`` from its ``clk`` input
-delay. The remaining endpoints are the handshake, status and counter
-paths between the crossing unit and the APB slave (section 8.2). Case
-analysis removes no timed endpoint in either mode, because a test input
-that is held has no input delay, so its paths are not timed either way.
-Summed over both modes and both checks, the table gives 12,466 endpoints,
-4 fewer than sign-off's count of 12,470 in signoff-5. The difference was
-not traced.
+In func the reset bounds reach only the first stages of the three reset
+synchronizers. The ``clk`` to ``pclk`` exceptions also cover the path
+from ``rst_n`` into its ``pclk`` synchronizer, since ``rst_n`` has its
+zero input delay on ``clk``. In shift ``test_mode`` bypasses the
+synchronizers, and each test input (``scan_en``, ``rst_n`` and
+``presetn``) has an input delay on both clocks. The copy on the other
+clock is a crossing, and the crossing exceptions bound it and cut its
+hold, while the copy on the endpoint's own clock keeps its setup and hold
+checks. Of the shift counts, 5,110 and 349 endpoints are reached from an
+input port on the other clock, and 287 and 332 from the reset ports. The
+remaining endpoints are the handshake, status and counter paths between
+the crossing unit and the APB slave (section 8.2). Case analysis removes
+no timed endpoint in either mode, because a test input that is held has
+no input delay, so its paths are not timed either way.
 
 Every path that the exceptions cover crosses between the clocks or
 starts at ``rst_n`` or ``presetn``. No register-to-register path within
-one clock is under an exception. The check finds the same 11,208
-register endpoints on ``clk`` paths and 681 on ``pclk`` paths with and
+one clock is under an exception. The check finds the same 11,216
+register endpoints on ``clk`` paths and 688 on ``pclk`` paths with and
 without the exceptions, for setup and for hold in both modes, and none of
 them is timed by a delay bound. They keep the single-cycle check at
 their clock's period (1 ns and 5 ns in func, 10 ns in shift).

@@ -112,6 +112,18 @@ signoff-g1   ``ed5e33f``,        sign-off       -1.7     -1.7       +8.8    \-  
              route-g2
 eco-g2       ``6a8080a``, ECO    ECO change     +6.4     0          +14.1   \-        \-     \-         \-
              on route-g2
+cts-3        ``5fc643b``, flow   clock tree     -16.2    -5,250.5   \-      \-        \-     \-         \-
+             SDC ``4db06f5``
+route-6      ``b81ad82``         GDS            +11.5    0          +7.3    0         0      \-         \-
+eco-15       ``b81ad82``, ECO    GDS            +13.0    0          +13.5   \-        0      6,581      54.9%
+             on route-6
+signoff-17   ``ba4e444``         sign-off       +13.0    0          +13.5   \-        0      6,581      54.9%
+signoff-18   ``497ea62``         sign-off       +13.0    0          +13.5   \-        0      6,581      54.9%
+route-g3     ``4db06f5``         GDS            +5.6     0          +8.1    0         0      \-         \-
+eco-g3       ``4db06f5``, ECO    GDS            +9.6     0          +12.4   \-        0      6,687      55.3%
+             on route-g3
+signoff-g2   ``ba4e444``         sign-off       +9.6     0          +12.4   \-        0      6,687      55.3%
+signoff-g3   ``a91096c``         sign-off       +9.6     0          +12.4   \-        0      6,687      55.3%
 ===========  ==================  =============  =======  =========  ======  ========  =====  =========  ======
 
 2 Notes
@@ -178,8 +190,9 @@ slack and hold are those of their sign-off runs. ``release-3`` is the
 release run of 1.1: 1.0 and then 1.1 from an empty build folder in a
 clean clone (record ``release-3``); its figures are those of 1.1.
 
-``runs/signoff.csv`` holds the main figures of ``signoff-9`` for ``wuc``
-and of ``signoff-15`` for ``wuc_1_1``. It is
+``runs/signoff.csv`` holds the main figures of ``signoff-18`` for
+``wuc``, of ``signoff-g3`` for ``wuc_1100mhz`` and of ``signoff-15`` for
+``wuc_1_1``. It is
 written by the sign-off command (``signoff run signoff/wuc.toml
 --record``) and committed unchanged.
 
@@ -197,3 +210,15 @@ change on sign-off's extraction before the reroute, which was stopped in
 its second iteration at the end of the session and wrote no database.
 ``ir-4`` measured the top's feed on 1.0's
 layout at the grade's power.
+
+The runs from ``cts-3`` on are those of release 1.2 and of the grade
+with the reset repair, each a new layout from synthesis. ``cts-3`` was
+stopped in the clock stage's setup repair; its WNS and TNS are the
+repair's last line. The WNS and hold of ``route-6`` and ``route-g3`` are
+those of the flow's final report before the ECO stage, and those of
+their ECO stages (``eco-15``, ``eco-g3``) and sign-off runs are
+sign-off's. ``signoff-17`` and ``signoff-g2`` ran inside ``make signoff``
+and ``make signoff-1100mhz``, with the own scripts, scan shift and
+four-state check, and their views were then committed.
+``signoff-18`` and ``signoff-g3`` recorded the figures of ``wuc`` and
+``wuc_1100mhz`` in ``runs/signoff.csv``.
