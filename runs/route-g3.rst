@@ -55,7 +55,10 @@ DRC beyond a stock block      none                  none (43,434 stock)
 ============================  ====================  ====================
 
 The own scripts passed (clock at SS, FF and TT, SLVT, slots 1,086 of
-1,086, outline 52.1% and exceptions), as did the feed check, the scan
-shift and the four-state check (section 3).
+1,086, outline 52.1% and exceptions). So did the feed check, with 0.79%
+on ``VDD`` and 1.10% on ``VSS`` at 0.63 V against the share of 1.2%, the
+scan shift through 8 chains (743 or 744 flip-flops on each of chains 0
+to 6 and 356 on chain 7, spares included, every flip-flop on a chain)
+and the four-state check.
 
 .. image:: route-g3.png
