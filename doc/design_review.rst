@@ -298,7 +298,7 @@ listed below, with the latest outcome and its run.
      - low
      - A section of the integration notes for the grade, and a read-back check that takes the grade's period.
      - The hand-off read-back on the grade's views.
-     - The read-back takes the period of the view's grade. The grade's section of the integration notes is section 13.
+     - The read-back takes the period of the view's grade. The grade's section of the integration notes is section 14.
    * - R2-9
      - CI runs only the grade's flow while the grade's changes sit behind switches in shared scripts, so nothing in CI guards the rebuilds of releases 1.0 and 1.1.
      - low
