@@ -614,39 +614,219 @@ plan, section 7). The LIMITED flag, its clear and the synchronizer are
 covered by the functional tests of the bench instead.
 
 
-13 Release 2.0, the 1.1 GHz Grade
+13 Release 1.2
+==============
+
+13.1 What changes for the top
+-----------------------------
+
+Release 1.2 has the function of release 1.1 with the reset repair of the
+interface description (sections 4.1, 5.2 and 7). It is a new synthesis
+and layout at 1.0 GHz, made with the flow, floorplan, pins and limits of
+release 1.0. Its layout is that of run ``route-6`` with its ECO stage
+``eco-15``, which added 17 hold buffers. ``make signoff`` wrote its views
+and checked it in run ``signoff-17``, and the sign-off command passed on
+the committed views in run ``signoff-18``. The views are committed under
+``handoff/1.2`` with their manifest, beside those of 1.0 under
+``handoff/`` and of 1.1 under ``handoff/1.1``. Sections 2 to 11 describe
+release 1.0 and hold for 1.2 except where this section differs.
+
+The 1.2 views compare with the 1.1 views as follows.
+
+=================  ===========================================================
+View               Against 1.1
+=================  ===========================================================
+``wuc.lef``        equal, so the top's floorplan, pin access and supply feed
+                   stand
+``wuc_pins.csv``   equal
+``wuc.sdc``        equal
+``wuc_ss.lib``,    the same pins, with new setup and hold checks at
+``wuc_ff.lib``     ``apb_penable``, and every arc measured on the new layout
+``wuc.v``          a new netlist from the new synthesis and layout
+``wuc_*.spef.gz``  a new extraction
+``wuc.gds.gz``     a new layout on every layer, in the same outline
+=================  ===========================================================
+
+The boundary arcs that move by more than 5 ps at SS are given below, each
+as the largest entry of its tables in the SS and FF views of 1.1 and 1.2.
+A row for a bus gives the largest entry over its bits. Every other arc
+moves by less than 5 ps at SS, the clock-to-output arcs of the APB
+outputs among them.
+
+===============================  =====================  ============  ============  ============  ============
+Pin                              Arc                    1.1 SS, ps    1.2 SS, ps    1.1 FF, ps    1.2 FF, ps
+===============================  =====================  ============  ============  ============  ============
+``apb_penable``                  setup                  \-            306.9         \-            166.3
+``apb_penable``                  hold                   \-            -74.9         \-            -24.1
+``apb_psel``                     setup                  624.5         376.1         302.2         198.3
+``apb_pwrite``                   setup                  525.5         333.4         257.6         184.5
+``apb_pwrite``                   hold                   -70.1         -19.8         -21.4         -1.1
+``apb_paddr[6:2]``               setup                  up to 653.5   up to 445.2   up to 317.8   up to 236.2
+``apb_paddr[11:7]``              setup                  up to 660.6   up to 508.7   up to 332.8   up to 264.5
+``apb_paddr[11:2]``              hold                   up to -76.2   up to -48.1   up to -25.8   up to -13.9
+``apb_pwdata[5]``                setup                  270.3         140.8         115.2         60.0
+``apb_pwdata[0]``                setup                  69.0          112.7         26.6          45.8
+``apb_pwdata[16]``               setup                  50.7          24.9          8.6           1.1
+``apb_pwdata``, other bits       setup                  up to 138.1   up to 142.5   up to 62.8    up to 59.0
+``apb_pwdata``                   hold                   up to 14.0    up to 11.1    up to 25.6    up to 23.7
+``rst_n``                        setup                  25.4          101.7         18.1          52.2
+``presetn``                      setup                  -4.3          41.7          -12.9         10.4
+``s_axis_tvalid``                setup                  177.0         205.8         79.8          60.7
+``s_axis_tvalid``                hold                   129.7         165.1         103.2         127.8
+``s_axis_tlast``                 setup                  199.9         123.1         55.6          10.0
+``s_axis_tlast``                 hold                   136.7         160.9         122.8         131.5
+``s_axis_tuser``                 setup                  164.5         158.6         73.5          49.0
+``s_axis_tuser``                 hold                   176.6         155.2         130.4         129.5
+``s_axis_tdata``                 setup                  up to -75.4   up to -53.4   up to -89.8   up to -81.3
+``s_axis_tdata``                 hold                   up to 150.8   up to 153.9   up to 130.5   up to 128.7
+``scan_in[6]``                   setup                  -96.1         -114.6        -97.3         -106.2
+``scan_in[6]``                   hold                   140.1         153.0         121.0         131.0
+``scan_in[7]``                   setup                  15.6          39.6          -3.8          5.3
+``scan_in[7]``                   hold                   15.2          -9.0          24.3          16.0
+``m_axis_tvalid``                clock to output        603.0         638.6         338.8         358.1
+``m_axis_tlast``                 clock to output        606.9         626.5         340.5         353.3
+``m_axis_tdata``                 clock to output        up to 645.8   up to 625.8   up to 360.0   up to 351.4
+``s_axis_tready``                clock to output        686.2         661.6         389.6         371.2
+``scan_out[6:0]``                clock to output        up to 806.2   up to 820.6   up to 444.4   up to 445.0
+``clk``                          minimum clock tree     228.3         255.2         151.7         165.0
+===============================  =====================  ============  ============  ============  ============
+
+A dash stands for an arc that 1.1 does not have. The slave now reads
+``apb_penable`` to tell a held access from a new one (interface
+description, section 4.1), so the pin loads the bus with 0.6 fF and is
+checked against ``pclk``. Within a bus the bits move apart. At SS the
+setup arcs of ``apb_paddr`` fall by 128 to 253 ps and its hold arcs rise
+by 22 to 50 ps. The bits of ``s_axis_tdata`` move by -25 to +50 ps in
+setup and by -30 to +29 ps in hold, those of ``m_axis_tdata`` by -20 to
++9 ps, and the arcs of ``apb_pwdata`` that the table does not list singly
+by up to 16 ps. The maximum clock-tree arc of ``clk`` moves by less
+than 5 ps, so the spread between the block's earliest and latest
+``clk`` sinks narrows.
+
+The input capacitances change with the layout as well. The largest is
+now that of ``test_mode``, 11.4 fF at SS against 0.8 fF in 1.1, while
+that of ``rst_n`` falls from 16.3 fF to 0.7 fF. No input exceeds the
+16.3 fF of 1.1.
+
+A top that was timed on the 1.0 or 1.1 views must be timed again on the
+1.2 views, or on the 1.2 netlist and parasitics, and must balance its
+clock tree again against the new clock-tree arcs. Every port still meets
+its budget of section 4, which ``signoff-17`` checks.
+
+13.2 Resets
+-----------
+
+The reset ports and their minimum lengths (section 3.2) are unchanged.
+In shift mode the resets are now timed as ``scan_en`` is, with 4 ns of
+input delay on both clocks and hold checked (section 8). ``wuc.sdc``
+holds the functional constraints only and does not show this.
+
+Each domain's synchronized reset is now asserted at the third edge after
+its port falls, one edge later than in 1.1, and no port of that domain
+accepts a transfer from then until the fourth edge after the port rises
+(interface description, section 7). A MAP_COMMIT or WEIGHT_COMMIT that
+the master holds through ``presetn`` ends with ``apb_pslverr`` and is not
+performed, so software writes its registers again and repeats it
+(interface description, section 4.1).
+
+13.3 Clocks and hold margin
+---------------------------
+
+The clock figures of the 1.2 layout are given below, from the project's
+clock check in ``signoff-17`` with the sign-off parasitics. The limits of
+section 3.1 hold.
+
+=========  ======  ==============  ==========  ===================
+Clock      Corner  Insertion, ps   Skew, ps    Slowest clock slew
+=========  ======  ==============  ==========  ===================
+``clk``    SS      312.2           38.3        55.2 ps
+``clk``    TT      245.3           32.0        53.5 ps
+``clk``    FF      211.2           29.9        53.9 ps
+``pclk``   SS      107.2           43.4        36.0 ps
+``pclk``   TT      82.8            35.2        31.4 ps
+``pclk``   FF      70.4            30.9        30.1 ps
+=========  ======  ==============  ==========  ===================
+
+The worst hold at FF is +13.5 ps in both modes, with the 8 ps of hold
+uncertainty in. This leaves the top 3.5 ps beyond the allowance of
+section 11.3.
+
+13.4 Power
+----------
+
+The top's feed of section 5.1 stands, because the M9 straps and the LEF
+are unchanged. Sign-off's drop, with every strap fed over its whole
+length, is 1.07% as in 1.0, and the workload draws 50.8 mW
+(``signoff-17``). The drop under the top's feed was not measured on the
+1.2 layout, and the figures of section 5.1 are those of 1.0.
+
+13.5 Scan
+---------
+
+Release 1.2 has full scan again. Every flip-flop of the function is a
+scan flip-flop in one of the eight chains of section 8, with their
+ports, clocks and rules. The five flip-flops without scan of release 1.1
+(section 12.3) no longer occur, so pattern generation needs no sources
+of unknown values. The chains of the 1.2 netlist are given below, as the
+scan shift simulation of ``signoff-17`` traced them.
+
+=========  ========  =======  =======
+Chains     Clock     Length   Inverts
+=========  ========  =======  =======
+0 to 6     ``clk``   729      yes
+7          ``pclk``  349      yes
+=========  ========  =======  =======
+
+The chains hold 5,103 flip-flops on ``clk`` and 349 on ``pclk``. As in
+1.0, the spare flip-flops are on no chain. The order of each chain
+follows the new placement, so the top's pattern generation must trace
+the chains again in the 1.2 netlist.
+
+13.6 Spare cells
+----------------
+
+The flow places the spare cells afresh, as in 1.0, with 460 spares in the
+46 clusters of section 10. None of them is used, and every input of each
+cluster is on its tie net in the 1.2 netlist. A metal change on 1.2 thus
+has all 460 spares, and the table of section 12.2 applies to 1.1 only.
+
+
+14 Release 2.0, the 1.1 GHz Grade
 =================================
 
 Release 2.0 is the 1.1 GHz grade of the block. It has the function of
-release 1.1 (ID 0x5755_4302, STATUS bit 5 LIMITED), so software sees no
-difference, and it is closed at a core period of 909 ps. It keeps the
-die, core, pins, pin order and M9 supply pins of 1.0, so that the top
-can take it in the same place as 1.0 or 1.1. This section gives what
-differs for the top.
+release 1.2 (ID 0x5755_4302, STATUS bit 5 LIMITED and the reset rules of
+section 13.2), so software sees no difference from 1.2, and it is closed
+at a core period of 909 ps. It keeps the die, core, pins, pin order and
+M9 supply pins of 1.0, so that the top can take it in the same place as
+1.0, 1.1 or 1.2. This section gives what differs for the top.
 
-The grade is not yet signed off, and its views are not yet delivered.
-The top must not integrate the grade until its views are committed under
-``handoff/2.0`` with their manifest.
+The grade's layout is that of run ``route-g3`` with its ECO stage
+``eco-g3``, which added 41 cells and resized one. The grade is signed
+off (``signoff-g2``, ``signoff-g3``), and its views are committed under
+``handoff/2.0`` with their manifest, which names the run ``signoff-g2``.
 
-13.1 Outline, pins and views
+14.1 Outline, pins and views
 ----------------------------
 
 The die (216.108 um x 136.080 um), the core and the pins are those of
-section 2. The LEF abstract written with the grade's power grid is equal
-to that of 1.0 byte for byte, with the same size and pins (run ``ir-4``).
-Below M9 the grade's register-file stacks have four V5 cuts in place of
-one (section 13.5), and no strap or obstruction of the LEF changes.
+section 2. The grade's ``wuc.lef`` and ``wuc_pins.csv`` are equal to
+those of 1.1 and 1.2 byte for byte. Below M9 the grade's register-file
+stacks have four V5 cuts in place of one (section 14.5), and no strap or
+obstruction of the LEF changes.
 
 The grade's views are the GDS, LEF, SS and FF Liberty, netlist, SPEF,
 SDC and pin order, made as in section 6. ``make grade-handoff`` builds
 them into a folder of their own, ``build/handoff2``, and reads each one
-back, the SDC against the grade's period of 909 ps. They will be
-committed under ``handoff/2.0`` with their manifest once the grade is
-signed off. Because the grade is a new layout, a top that was timed on
-the 1.0 or 1.1 views must be timed again on the grade's views, or on its
-netlist and parasitics.
+back, the SDC against the grade's period of 909 ps. The grade's
+``wuc.sdc`` differs from that of 1.1 and 1.2 only in the period of
+``clk`` and in the bounds of the crossings and reset paths, all 909 ps.
+Its Liberty views have the pins and arcs of 1.2, the checks at
+``apb_penable`` included. Because the grade is a new layout, a top that
+was timed on the 1.0, 1.1 or 1.2 views must be timed again on the
+grade's views, or on its netlist and parasitics.
 
-13.2 Clocks and port budgets
+14.2 Clocks and port budgets
 ----------------------------
 
 The clocks of the grade are given below. Only the functional period of
@@ -661,11 +841,11 @@ Clock      func period         shift period  Setup uncert.   Hold uncert.
 
 The port budgets stay absolute and are counted, as in section 4, from
 the mean clock arrival at the block's registers. The budgets of the grade
-are given below beside those of 1.0 and 1.1, with the bounds of the
+are given below beside those of 1.0 to 1.2, with the bounds of the
 crossings and reset paths, which are one core period.
 
 ==========================================  ======  ================  ================
-Ports or paths                              Clock   1.0 and 1.1       1.1 GHz grade
+Ports or paths                              Clock   1.0 to 1.2        1.1 GHz grade
 ==========================================  ======  ================  ================
 ``s_axis_tdata``, ``tvalid``, ``tuser``,    clk     400 ps input      400 ps input
 ``tlast``
@@ -681,64 +861,66 @@ The block's share of a ``clk`` port therefore falls with the period, to
 909 ps less 400 ps at an input and less 500 ps at an output. The common
 constraints would give the core chains' scan ports 40% of the period,
 364 ps, but the grade keeps their 400 ps in func mode. In shift mode the
-scan ports and ``scan_en`` keep the 4 ns of section 8, and the reset
-minimums of section 3.2 stand.
+scan ports, ``scan_en`` and the resets keep the 4 ns of section 8, and
+the reset minimums of section 3.2 stand.
 
-13.3 Clock tree
+14.3 Clock tree
 ---------------
 
 The grade has a clock tree of its own. Each tap is split at the clock
 spine, which gives four taps. The lanes' clock gate is an ICGx8 cell,
 single registers that hung above the leaf level are moved onto leaves,
-and the balancing pads sit below the tap buffers. At the clock stage at
-SS the tree reached 298.9 ps of insertion and 23.1 ps of skew, with the
-port registers within 12 ps of the mean arrival.
+and the balancing pads sit below the tap buffers.
 
 The limits of section 3.1 hold for the grade at every corner. The
-figures of the routed layout of ``route-g2``, from the project's clock
-check, are given below. The ECO stage adds no clock cell.
+figures of the delivered layout are given below, from the project's
+clock check in ``signoff-g2`` with the sign-off parasitics.
 
 ====================  ============  ==========  ==========  ===================
 Clock                 Corner        Insertion   Skew        Slowest clock slew
 ====================  ============  ==========  ==========  ===================
 ``clk``, ``pclk``     every, limit  350 ps      80 ps       70 ps
-``clk``               SS            276.4 ps    26.2 ps     42.6 ps
-``clk``               TT            219.6 ps    21.4 ps     38.9 ps
-``clk``               FF            190.9 ps    19.2 ps     38.3 ps
-``pclk``              SS            103.9 ps    13.0 ps     32.3 ps
-``pclk``              TT            80.3 ps     11.7 ps     26.3 ps
-``pclk``              FF            68.4 ps     11.1 ps     24.9 ps
+``clk``               SS            278.1 ps    29.2 ps     45.6 ps
+``clk``               TT            220.0 ps    23.0 ps     41.5 ps
+``clk``               FF            190.7 ps    23.4 ps     41.3 ps
+``pclk``              SS            105.8 ps    11.7 ps     34.2 ps
+``pclk``              TT            81.1 ps     10.1 ps     28.8 ps
+``pclk``              FF            68.5 ps     9.7 ps      27.0 ps
 ====================  ============  ==========  ==========  ===================
 
-13.4 Hold margin
+14.4 Hold margin
 ----------------
 
 The grade keeps the allowance of section 11.3 for flat timing at the
-top. It holds at least +10 ps of hold at FF at every endpoint in both
-modes, with its 8 ps of hold uncertainty in, as 1.0 does.
+top. Its worst hold at FF is +12.4 ps in both modes, with its 8 ps of
+hold uncertainty in (``signoff-g2``). This leaves the top 2.4 ps beyond
+the allowance.
 
-13.5 Power
+14.5 Power
 ----------
 
 The top's feed of section 5.1 does not change, and the block's share of
 the drop under it stays 1.2% a rail. To carry the larger current of the
 register files at 1.1 GHz, the grade's register-file stacks have four V5
-cuts in place of one. With these cuts and the power of 1.1 GHz, the project's
-feed check read the drops below on release 1.0's database, beside those
-of section 5.1.
+cuts in place of one. The project's feed check read the drops below,
+first on release 1.0's database with these cuts and the power of 1.1 GHz
+and then on the grade's own layout, beside those of section 5.1.
 
-=====================================  ========  ========  ========
-Grid and power                         ``VDD``   ``VSS``   Run
-=====================================  ========  ========  ========
-1.0 grid, 1.0 GHz power, 0.7 V         0.83%     1.15%     ``ir-3``
-Four V5 cuts, 1.1 GHz power, 0.63 V    0.79%     1.10%     ``ir-4``
-=====================================  ========  ========  ========
+=====================================  ========  ========  ==============
+Database, grid and power               ``VDD``   ``VSS``   Run
+=====================================  ========  ========  ==============
+1.0, 1.0 grid, 1.0 GHz power, 0.7 V    0.83%     1.15%     ``ir-3``
+1.0, four V5 cuts, 1.1 GHz, 0.63 V     0.79%     1.10%     ``ir-4``
+Grade, four V5 cuts, 1.1 GHz, 0.63 V   0.79%     1.10%     ``signoff-g2``
+=====================================  ========  ========  ==============
 
-The same check runs on the grade's own database in its sign-off. The
-SRAM power that the grade counts scales with the clock, as given below.
+The grade therefore stays within its share of 1.2% a rail. Sign-off's own
+drop, with every strap fed over its whole length, is 0.81%, and the
+workload draws 56.2 mW. The SRAM power that the grade counts scales with
+the clock, as given below.
 
 =====================  =========  ================  ============
-Macro                  Instances  1.0 and 1.1       1.1 GHz grade
+Macro                  Instances  1.0 to 1.2        1.1 GHz grade
 =====================  =========  ================  ============
 ``fakeram_256x128``    5          1.5 mW each       1.65 mW each
 ``fakeram7_64x256``    1          1.5 mW            1.65 mW
@@ -746,7 +928,7 @@ Macro                  Instances  1.0 and 1.1       1.1 GHz grade
 Total                  8          10.6 mW           11.66 mW
 =====================  =========  ================  ============
 
-13.6 Spare cells
+14.6 Spare cells
 ----------------
 
 The spare cells are placed as in 1.0, in the 46 clusters of section 10.
@@ -766,25 +948,21 @@ Clock      Clusters                                  Flip-flops  Chains
 A metal change that takes a spare flip-flop rewires its ``D`` and the
 load of its ``QN`` only, and the flip-flop keeps its place in its chain.
 No chain ends on a spare. The five flip-flops without scan of release 1.1
-(section 12.3) do not occur in the grade.
+(section 12.3) occur neither in 1.2 nor in the grade.
 
-13.7 Scan
+14.7 Scan
 ---------
 
 The grade has full scan, with the eight chains of section 8 and their
-ports, clocks and rules. Every flip-flop is a scan flip-flop, 5,559 in
-all with the spares. The chain lengths in the grade's placement are
-given below.
+ports, clocks and rules. Every flip-flop is a scan flip-flop, 5,206 on
+``clk`` and 356 on ``pclk`` with the spares. The chains of the grade's
+netlist are given below, as the scan shift simulation of ``signoff-g2``
+traced them.
 
-=========  ========  =======
-Chain      Clock     Length
-=========  ========  =======
-0          ``clk``   744
-1          ``clk``   744
-2          ``clk``   744
-3          ``clk``   743
-4          ``clk``   743
-5          ``clk``   743
-6          ``clk``   743
-7          ``pclk``  355
-=========  ========  =======
+=========  ========  =======  =======
+Chains     Clock     Length   Inverts
+=========  ========  =======  =======
+0 to 4     ``clk``   744      no
+5 and 6    ``clk``   743      yes
+7          ``pclk``  356      no
+=========  ========  =======  =======

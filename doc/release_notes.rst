@@ -7,35 +7,148 @@
 Sumbawa-WUC Release Notes
 ==========================
 
-1 Release 2.0 (Not Released)
-============================
+1 Release 1.2
+=============
 
-Release 2.0 is the 1.1 GHz grade of ``wuc``, and it is not released. It
-is the function of release 1.1 (ID 0x5755_4302, STATUS bit 5 LIMITED)
-closed at a core period of 909 ps at SS, in the die, core, pins and M9
-supply pins of 1.0, so that the top can take it in the same place
-(specification, section 14, and integration notes, section 13). Unlike
-release 1.1, it is a new synthesis and layout rather than a change on the
-1.0 layout, and every one of its flip-flops is a scan flip-flop in a
-chain.
+Release 1.2 is the function of release 1.1 with the reset rules of the
+interface description, sections 4.1, 5.2 and 7, and of the
+specification, sections 3.2 and 8.2, laid out anew at 1.0 GHz from the
+RTL with the flow, floorplan, pins and limits of release 1.0. The ID
+register still reads 0x5755_4302. Its views are under ``handoff/1.2``.
+``make signoff`` builds it from an empty build folder to GDS, writes and
+reads back its views and signs it off on ``signoff/wuc.toml``.
 
-The grade's RTL change is a patch that make applies to a copy of the 1.1
-sources. Its constraints, sign-off configuration and build variant are
-its own, and each change that it makes to a shared script sits behind a
-switch whose unset value gives the behaviour of 1.0.
-``make signoff-1100mhz`` builds the grade to GDS, writes and reads back
-its views, and signs it off on its own configuration with the project's
-scripts and its feed check.
+The changes that software and the top can see are given below.
 
-2 Release 2.0 Change
+======================================  ==================================================
+Change                                  Effect
+======================================  ==================================================
+Third reset register in each domain     the synchronized reset is asserted at the third
+                                        edge after a reset port falls and the registers
+                                        clear at the fourth, one edge later than in 1.1,
+                                        and the logic runs from the fourth edge after the
+                                        port rises
+Ports stopped one edge earlier          ``s_axis_tready`` and the APB response are low,
+                                        and no APB access starts, in every cycle in
+                                        which the synchronized reset is asserted
+Commit held through ``presetn``         a MAP_COMMIT or WEIGHT_COMMIT that the master
+                                        keeps through an APB reset ends with
+                                        ``apb_pslverr`` and is not performed; software
+                                        writes its registers again and repeats it
+Request rule of the core                after its own reset the core takes a request only
+                                        once it has seen the request low, so a request
+                                        from before the reset or from power-up is never
+                                        performed
+BLEND_CYCLES acknowledge word           no reset, so a core reset never changes the word
+                                        that a waiting read returns
+``rst_n`` and ``presetn`` in shift      timed like ``scan_en``, 4 ns on both clocks with
+                                        hold checked; a capture pulses one clock domain
+                                        (integration notes, section 8)
+======================================  ==================================================
+
+The RTL change adds three flip-flops, the two reset registers and the
+request rule's flag. The testbench holds the new rules, and each of its
+new checks was seen to fail on the RTL of release 1.1 (verification,
+section 2.1).
+
+2 Release 1.2 Results
+=====================
+
+The figures of 1.2 come from ``signoff-17``, the ``make signoff`` at
+``ba4e444`` on the layout of ``route-6`` with its ECO stage ``eco-15``.
+They are given below beside those of 1.1 from its sign-off runs
+(section 10). A dash marks a figure that is not recorded for 1.1.
+
+=================================  ======================  ======================  ==========
+Figure                             1.1                     1.2                     1.2 run
+=================================  ======================  ======================  ==========
+Setup at SS, func and shift        +28.5 ps, +5,242 ps     +13.0 ps, +5,195.8 ps   signoff-17
+Hold at FF, both modes             +12.3 ps                +13.5 ps                signoff-17
+Hold at SS                         \-                      +38.2 ps                signoff-17
+Cells, placed and synthesized      47,606 and 44,259,      47,470 and 43,950       signoff-17
+                                   those of 1.0
+Cell area                          6,592 um2               6,581 um2               signoff-17
+Utilization, start and routed      52.0% and 55.0%,        51.9% and 54.9%         signoff-17
+                                   those of 1.0
+ECO stage                          \-                      17 hold buffers         eco-15
+Power in the workload              50.7 mW                 50.8 mW                 signoff-17
+Worst IR drop                      1.07%                   1.07%                   signoff-17
+``clk`` insertion and skew, SS     317.5 ps, 70.6 ps       312.2 ps, 38.3 ps       signoff-17
+``pclk`` insertion and skew, SS    \-                      107.2 ps, 43.4 ps       signoff-17
+Clock slew at SS                   \-                      55.2 ps                 signoff-17
+SLVT share of logic cells          6.7%, that of 1.0       5.5%                    signoff-17
+Scan chains                        those of 1.0, five      729 flip-flops on each  signoff-17
+                                   flip-flops on none      of chains 0 to 6, 349
+                                                           on chain 7
+Spare cells used                   28 of 460               none of 460             signoff-17
+Equivalence with the RTL           passes, patched RTL     passes                  signoff-17
+Coverage, mutants                  99.6%, 99.0%, 29 of     99.6%, 98.4%, 28 of     signoff-17
+                                   30, 20 of 20            30, 20 of 20
+Endpoints under exceptions         12,478                  12,698                  signoff-17
+DRC beyond a stock block           \-                      none (42,932 stock      signoff-17
+                                                           markers)
+=================================  ======================  ======================  ==========
+
+``signoff-17`` passed 29 checks, and with them the own scripts, the scan
+shift simulation and the four-state check. It failed only ``record``,
+because shift mode now times the resets and the excepted endpoints rose
+from the 12,470 recorded for 1.0 to 12,698, and it left ``rebuilt`` open
+until the views were committed. With the views under ``handoff/1.2``, the
+sign-off command recorded the figures of 1.2 and gave SIGNOFF PASS
+(``signoff-18``). The release run with ``--release`` (``signoff-19``)
+gave RELEASE_RUN_19.
+
+3 Release 1.2 Known Limits
+==========================
+
+- The ID register still reads 0x5755_4302, as in 1.1, so software cannot
+  tell 1.2 from 1.1 by the ID.
+- The SRAM views are typical only and have no layout. Timing through
+  them, their power and the drop at them are estimates, and DRC and LVS
+  take them as black boxes.
+- Sign-off counts 28 of 30 mutants. The survivor that loads
+  ``u_cdc.armed_q`` with 1 in the core reset needs a power-up state that
+  the bench's ports cannot make, so it passes the bench. The project's
+  four-state check catches it (verification, section 6.3).
+- With ``+seed=3`` or ``+seed=5`` the bench's ``reset_core`` run fails,
+  because Verilator drops one ``pclk`` edge and the master sets its
+  commit up a cycle late. The runs of ``design.json`` use the default
+  seed and do not meet it (verification, section 7).
+- The drop under the top's feed was not measured on the 1.2 layout
+  (integration notes, section 13.4).
+- The limits of 1.0 on the views (section 16) hold for 1.2 as well.
+
+4 Release 2.0
+=============
+
+Release 2.0 is the 1.1 GHz grade of ``wuc``. It is the function of
+release 1.2 (ID 0x5755_4302, STATUS bit 5 LIMITED and the new reset
+rules) closed at a core period of 909 ps at SS, in the die, core, pins
+and M9 supply pins of 1.0, so that the top can take it in the same place
+(specification, section 14, and integration notes, section 14).
+Like release 1.2, it is a new synthesis and layout rather than a change
+on the 1.0 layout, and every one of its flip-flops is a scan flip-flop in
+a chain. Its layout is that of run ``route-g3`` with its ECO stage
+``eco-g3``, and its views are under ``handoff/2.0``. The grade is signed
+off (``signoff-g2``, ``signoff-g3``).
+
+The grade's RTL change is a patch that make applies to a copy of the
+block's RTL, which is that of release 1.2. Its constraints, sign-off
+configuration and build variant are its own, and each change that it
+makes to a shared script sits behind a switch whose unset value gives
+the behaviour of 1.0. ``make signoff-1100mhz`` builds the grade to GDS,
+writes and reads back its views, and signs it off on its own
+configuration with the project's scripts and its feed check.
+
+5 Release 2.0 Change
 ====================
 
 The parts of the block that the grade changes are given below.
 
 ======================  ==================================================
-Part                    Change from release 1.1
+Part                    Change from release 1.2
 ======================  ==================================================
-Function                none, the 1.1 function at 1.1 GHz
+Function                none, the 1.2 function at 1.1 GHz
 Constraints             a folder of their own, with ``clk`` at 909 ps and
                         the port budgets of 1.0 kept absolute, the core
                         chains' scan ports at 400 ps in func mode
@@ -55,44 +168,60 @@ IR drop                 a feed check of its own on the grade's database,
                         which fails above the block's share of 1.2% a rail
 ======================  ==================================================
 
-3 Release 2.0 Results So Far
-============================
+6 Release 2.0 Results
+=====================
 
-The figures of the grade so far come from its synthesis and placement
-(design review, finding G2). They are given below beside those of 1.0.
-A dash marks a figure that is not given for 1.0.
+The figures of the grade come from ``signoff-g2``, the ``make
+signoff-1100mhz`` at ``ba4e444`` on the layout of ``route-g3`` with its
+ECO stage ``eco-g3``. They are given below beside those of 1.2
+(section 2).
 
-=================================  ====================  ====================
-Figure                             1.0                   2.0 so far
-=================================  ====================  ====================
-Core period at SS                  1,000 ps              909 ps
-RTL added                          \-                    60 flip-flops, about
-                                                         25 um2
-Area synthesized, SRAMs included   \-                    14,773 um2
-Effective utilization, floorplan   52.0%                 52.2%
-Cell area placed                   \-                    6,338 um2
-SLVT share                         6.7%, final           9.5%, placed
-Power in the workload              50.7 mW               to be given by the
-                                                         grade's sign-off
-=================================  ====================  ====================
+=================================  ======================  ======================  ==========
+Figure                             1.2                     2.0                     2.0 run
+=================================  ======================  ======================  ==========
+Core period at SS                  1,000 ps                909 ps                  signoff-g2
+Setup at SS, func                  +13.0 ps                +9.6 ps                 signoff-g2
+Hold at FF, both modes             +13.5 ps                +12.4 ps                signoff-g2
+Hold at SS                         +38.2 ps                +34.3 ps                signoff-g2
+Cells, placed and synthesized      47,470 and 43,950       48,276 and 44,467       signoff-g2
+Cell area                          6,581 um2               6,687 um2               signoff-g2
+Utilization, start and routed      51.9% and 54.9%         52.1% and 55.3%         signoff-g2
+ECO stage                          17 new cells            41 new cells, 1         eco-g3
+                                                           resized
+Power in the workload              50.8 mW                 56.2 mW                 signoff-g2
+IR drop, every strap fed whole     1.07%                   0.81%                   signoff-g2
+IR drop, the top's feed            not measured            0.79% ``VDD``, 1.10%    signoff-g2
+                                                           ``VSS``, share 1.2%
+``clk`` insertion and skew, SS     312.2 ps, 38.3 ps       278.1 ps, 29.2 ps       signoff-g2
+``pclk`` insertion and skew, SS    107.2 ps, 43.4 ps       105.8 ps, 11.7 ps       signoff-g2
+Clock slew at SS                   55.2 ps                 45.6 ps                 signoff-g2
+SLVT share of logic cells          5.5%                    6.8%                    signoff-g2
+Scan chains                        729 flip-flops on each  743 or 744 on each of   signoff-g2
+                                   of chains 0 to 6, 349   chains 0 to 6, 356 on
+                                   on chain 7              chain 7, spares
+                                                           included
+Coverage, mutants                  99.6%, 98.4%, 28 of     100%, 98.7%, 28 of 30,  signoff-g2
+                                   30, 20 of 20            20 of 20
+DRC beyond a stock block           none (42,932 stock      none (43,434 stock      signoff-g2
+                                   markers)                markers)
+=================================  ======================  ======================  ==========
 
-4 Release 2.0 Open
+``signoff-g2`` passed 29 checks, and with them the own scripts, the feed
+check, the scan shift simulation and the four-state check. It left
+``rebuilt`` and ``record`` open until the views were committed and the
+figures recorded. With the views under ``handoff/2.0``, the sign-off
+command recorded the grade's figures and gave SIGNOFF PASS
+(``signoff-g3``). The release run
+with ``--release`` (``signoff-g4``) gave RELEASE_RUN_G4.
+
+7 Release 2.0 Open
 ==================
 
-The grade is not yet signed off, and its views are not yet committed
-under ``handoff/2.0``. Its release run has not been made. The following
-also stands open.
+The release runs of 1.0 and 1.1 have not been made since the grade
+changed shared scripts. Each change was shown byte-identical on 1.0's
+stage database with its switch unset (design review, finding G4).
 
-- The locked bench's ``limited`` run fails at 0.909 ns. The bench drives
-  ``clk`` at a precision of 1 ps, so it runs at 0.910 ns while the run
-  plans on 0.909 ns. The same 1.1 RTL passes the run at 0.9, 0.91 and
-  1.0 ns. The bench, coverage and mutants of the grade at 0.909 ns stand
-  open, and they are judged at 1.0 ns meanwhile.
-- The release runs of 1.0 and 1.1 have not been made since the grade
-  changed shared scripts. Each change was shown byte-identical on 1.0's
-  stage database with its switch unset (design review, finding G4).
-
-5 Release 1.1
+8 Release 1.1
 =============
 
 Release 1.1 adds STATUS bit 5, LIMITED, which the core sets in each cycle
@@ -108,12 +237,14 @@ Its layout is that of run ``eco-14``, built by the ECO stage of commit
 recorded its figures, and ``signoff-16`` passed the release bars.
 
 The RTL, bench, model and vector changes are patches in ``eco/``, which
-make applies to a copy, so that ``make signoff`` still builds 1.0 from the
-unchanged sources. ``make signoff-1-1`` builds 1.1 on the 1.0 database
-and signs it off on its own configuration, ``signoff/wuc_1_1.toml``, and
-``make release-1-1`` does both in turn.
+make applied to a copy, so that ``make signoff`` still built 1.0 from the
+unchanged sources. At commit ``25617e5``, ``make signoff-1-1`` builds 1.1
+on the 1.0 database and signs it off on its own configuration,
+``signoff/wuc_1_1.toml``, and ``make release-1-1`` does both in turn.
+From release 1.2 on, the block's sources carry these changes in place,
+and the build no longer holds the 1.1 route.
 
-6 Release 1.1 Change
+9 Release 1.1 Change
 ====================
 
 The change uses 28 spare cells of six clusters: 8 inverters, 4 NAND, 6
@@ -135,8 +266,8 @@ V1 to V4, M2 to M5         the wires and vias of the 55 touched nets
 M6 to M9, V5 to V9         none
 =========================  ===================================================
 
-7 Release 1.1 Results
-=====================
+10 Release 1.1 Results
+======================
 
 The main figures of 1.1 are given below beside those of 1.0.
 
@@ -160,8 +291,8 @@ Sign-off                           SIGNOFF PASS          SIGNOFF PASS, also    s
                                                          with ``--release``    signoff-16
 =================================  ====================  ====================  ==========
 
-8 Release 1.1 Closed and Open
-=============================
+11 Release 1.1 Closed and Open
+==============================
 
 Closed for 1.1 are the specification and interface description of the
 change, its review (design review, section 3), the patched RTL, bench,
@@ -185,8 +316,8 @@ and nets (``eco-9`` to ``eco-13``) before ``eco-14``. The fallback of a full sig
 reroute with every cell kept was not needed, and every mask above M5 and
 V4 is that of 1.0.
 
-9 Release 1.1 Known Limits
-==========================
+12 Release 1.1 Known Limits
+===========================
 
 - The five new flip-flops have no scan input, so full scan no longer
   holds for them. About 86 stuck-at faults on their pins and on the gates
@@ -197,9 +328,9 @@ V4 is that of 1.0.
 - Four clock leaves hold 17 flip-flops, one over the cluster size that the
   tree was built to.
 - The two stages of the new synchronizer stand 60 um apart.
-- The limits of 1.0 (section 13) hold for 1.1 as well.
+- The limits of 1.0 (section 16) hold for 1.1 as well.
 
-10 Release 1.0
+13 Release 1.0
 ==============
 
 Release 1.0 delivers the block ``wuc``, the waveguide uniformity
@@ -234,7 +365,7 @@ Run table, records and      ``runs/``
 sign-off record
 ==========================  ===============================================
 
-11 Release 1.0 Results
+14 Release 1.0 Results
 ======================
 
 The main figures of the release are given below.
@@ -257,7 +388,7 @@ Coverage, mutants                  99.6% and 99.0%, 29 of 30 and 20 of 20       
 Sign-off                           SIGNOFF PASS, also with ``--release``         signoff-11, -12
 =================================  ============================================  ==========
 
-12 Release 1.0 Closed and Open
+15 Release 1.0 Closed and Open
 ==============================
 
 Every target of the requirements is met and signed off on the delivered
@@ -278,9 +409,9 @@ Open at this point is the following.
   wires. Routing only the touched nets, as a metal-only change after
   release needs, stopped on DRT-1231 and did not converge (``eco-2``,
   ``eco-3``). Release 1.1 routes its touched nets alone with every other
-  net held (section 6).
+  net held (section 9).
 
-13 Release 1.0 Known Limits
+16 Release 1.0 Known Limits
 ===========================
 
 - The SRAM views are typical only and have no layout. Timing through
@@ -304,7 +435,7 @@ Open at this point is the following.
   of 49,000, because a fourth lane adds no throughput (specification,
   section 8.5).
 
-14 Release 1.0 Rebuild
+17 Release 1.0 Rebuild
 ======================
 
 Every result is rebuilt from a clean clone with ``make signoff``, which

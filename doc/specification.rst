@@ -815,7 +815,8 @@ one flip-flop. The ASAP7 scan flip-flops have only QN, so chains invert.
 No chain ends on a synchronizer's first stage. Every clock gate opens
 while ``scan_en`` is high.
 
-The chains of the placed design are given below. A chain of odd length
+The chains of the placed design of release 1.2 (run ``route-6``) are
+given below. A chain of odd length
 returns its scan input inverted. The lengths follow the netlist, so the
 scan shift simulation (``make scan-sim``) reads them from the database it
 simulates. It holds ``test_mode`` and ``scan_en`` high, shifts a 0011
@@ -826,9 +827,8 @@ clock and balance of each chain.
 =========  ========  ==========  ===========
 Chain      Clock     Length      Inverts
 =========  ========  ==========  ===========
-0 to 2     ``clk``   729         yes
-3 to 6     ``clk``   728         no
-7          ``pclk``  345         yes
+0 to 6     ``clk``   729         yes
+7          ``pclk``  349         yes
 =========  ========  ==========  ===========
 
 12 Budgets
