@@ -238,13 +238,13 @@ listed below, with the latest outcome and its run.
      - medium
      - The input stage registers the next pixel's position flags and line compares a cycle ahead, with a one-hot stream state, so the pixel ports reach flip-flops through 4 gate levels instead of 6. The scan ports keep a budget of 400 ps in func mode.
      - Port timing at SS in the grade's sign-off, and the ``tready`` checks of the locked bench.
-     - -44.4 ps routed on release 1.0 (``trial-1``), and +29.8 ps at placement with the patch (``place-g2``). The locked bench passes 11 of 12 runs at 0.909 ns and 12 of 12 at 1.0 ns with the patch. Its ``limited`` run fails at 0.909 ns with the unchanged 1.1 RTL too, a fault of the bench that is listed as pending. Sign-off of ``route-g2`` (``signoff-g1``) passes every port budget; its one setup miss is R2-1's path.
+     - -44.4 ps routed on release 1.0 (``trial-1``), and +29.8 ps at placement with the patch (``place-g2``). The bench passes 12 of 12 runs at 0.909 ns once its clock phases are whole picoseconds (commit ``bc1f916``). Sign-off of ``route-g3`` (``signoff-g2``) passes every port budget and setup at +9.6 ps.
    * - G4
      - Changes for the grade in the clock scripts, the SDC or the synthesis period would rebuild release 1.0 differently.
      - medium
      - Every change of the grade sits in the grade's configuration, constraints folder, build variant or RTL patch, or behind a switch whose unset value gives the behaviour of release 1.0.
      - Each shared script changed for the grade was run on release 1.0's own stage database with its switch unset, and its output compared byte for byte (placement hook, power grid and the clock stage ``4_1_cts``). The release runs of 1.0 and 1.1 must pass with ``rebuilt`` and ``record``.
-     - The byte-for-byte comparisons pass. The release runs: not yet run for these changes.
+     - The byte-for-byte comparisons pass. Releases 1.0 and 1.1 are now built at their own commits (``16e09ea`` and ``25617e5``, record ``release-3``), and the block's flow builds release 1.2 with every switch unset, which passes sign-off (``signoff-17``, ``signoff-18``).
    * - G5
      - Adding the grade's flow to CI beside that of release 1.0 lengthens CI, which aims at 20 minutes.
      - low
@@ -304,4 +304,4 @@ listed below, with the latest outcome and its run.
      - low
      - Each change to a shared script is shown byte-identical on release 1.0's stage database with its switch unset (G4), and the release runs of 1.0 and 1.1 show the rest. No CI guard was added. Synthesis, the one cheap guard, reads none of the changed scripts, and a guard at placement would cost about 15 minutes beside the grade's flow.
      - The byte-for-byte comparisons of G4, and the release runs of 1.0 and 1.1.
-     - Open until the release runs, and listed as a known limit.
+     - Releases 1.0 and 1.1 are built at their own commits, so the shared scripts of later commits no longer reach them. The block's flow with every switch unset builds release 1.2, which passes sign-off (``signoff-17``, ``signoff-18``).
