@@ -96,7 +96,7 @@ from the 12,470 recorded for 1.0 to 12,698, and it left ``rebuilt`` open
 until the views were committed. With the views under ``handoff/1.2``, the
 sign-off command recorded the figures of 1.2 and gave SIGNOFF PASS
 (``signoff-18``). The release run with ``--release`` (``signoff-19``)
-gave RELEASE_RUN_19.
+gave SIGNOFF PASS at ``cacb51c``, the release commit of 1.2.
 
 3 Release 1.2 Known Limits
 ==========================
@@ -212,14 +212,17 @@ check, the scan shift simulation and the four-state check. It left
 figures recorded. With the views under ``handoff/2.0``, the sign-off
 command recorded the grade's figures and gave SIGNOFF PASS
 (``signoff-g3``). The release run
-with ``--release`` (``signoff-g4``) gave RELEASE_RUN_G4.
+with ``--release`` (``signoff-g4``) gave SIGNOFF PASS at ``0570c1d``, the
+release commit of 2.0.
 
 7 Release 2.0 Open
 ==================
 
-The release runs of 1.0 and 1.1 have not been made since the grade
-changed shared scripts. Each change was shown byte-identical on 1.0's
-stage database with its switch unset (design review, finding G4).
+Nothing of the grade stands open. Releases 1.0 and 1.1 are built at
+their own commits, ``16e09ea`` and ``25617e5`` (record ``release-3``), so
+the grade's changes to shared scripts do not reach them (design review,
+finding G4). The limits of release 1.2 (section 3) hold for the grade as
+well.
 
 8 Release 1.1
 =============

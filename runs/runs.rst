@@ -124,6 +124,10 @@ eco-g3       ``4db06f5``, ECO    GDS            +9.6     0          +12.4   \-  
              on route-g3
 signoff-g2   ``ba4e444``         sign-off       +9.6     0          +12.4   \-        0      6,687      55.3%
 signoff-g3   ``a91096c``         sign-off       +9.6     0          +12.4   \-        0      6,687      55.3%
+signoff-19   ``cacb51c``,        sign-off       +13.0    0          +13.5   \-        0      6,581      54.9%
+             release bars
+signoff-g4   ``0570c1d``,        sign-off       +9.6     0          +12.4   \-        0      6,687      55.3%
+             release bars
 ===========  ==================  =============  =======  =========  ======  ========  =====  =========  ======
 
 2 Notes
@@ -221,4 +225,5 @@ sign-off's. ``signoff-17`` and ``signoff-g2`` ran inside ``make signoff``
 and ``make signoff-1100mhz``, with the own scripts, scan shift and
 four-state check, and their views were then committed.
 ``signoff-18`` and ``signoff-g3`` recorded the figures of ``wuc`` and
-``wuc_1100mhz`` in ``runs/signoff.csv``.
+``wuc_1100mhz`` in ``runs/signoff.csv``. ``signoff-19`` and ``signoff-g4`` passed with
+``--release`` at the release commits of 1.2 and 2.0.
