@@ -37,9 +37,11 @@ configuration (`mk/eco11*.mk`, `flow/eco11*`, `eco/`,
 ## Targets and results
 
 The table gives each target with the figures of release 1.2 and of the
-grade, from the runs named in the last column. `signoff-17` and
-`signoff-g2` are `make signoff` and `make signoff-1100mhz` at `ba4e444`,
-which built each layout from an empty build folder, wrote its views and
+grade, from the runs named in the last column. `make eco` and `make
+grade-eco` built both layouts from an empty build folder in the working
+checkout, with every flow input committed (`b81ad82` and `4db06f5`).
+`signoff-17` and `signoff-g2` are `make signoff` and `make
+signoff-1100mhz` at `ba4e444` on those layouts, which wrote the views and
 ran the sign-off command, the own scripts, the scan shift and the
 four-state check. `signoff-18` and `signoff-g3` are the sign-off command
 again with the views committed, which recorded the figures, and
@@ -125,6 +127,9 @@ Open and known limits:
 - CI (`.ci/run`) passed its 9 checks in a clean clone with an empty `HOME`
   at `ac6bbe6` in 34 min 39 s, niced while two detailed routes held the
   machine, over its aim of 20 minutes (design review, finding G5).
+- no release run from a clean clone has been made for 1.2 or 2.0; their
+  layouts were built from an empty build folder in the working checkout,
+  with the same committed flow inputs;
 - the bench's `reset_core` run fails with `+seed=3` and `+seed=5`
   (`bench: commit set up at 15652.85 ns, planned 15647.85 ns`), because
   one `pclk` falling edge is lost in Verilator at 15645.35 ns; the runs
