@@ -250,7 +250,7 @@ listed below, with the latest outcome and its run.
      - low
      - The grade's flow through placement, its floorplan and scan check and its early sign-off take the place of those of release 1.0 in CI.
      - CI's time, given in the README.
-     - 22 min 4 s for 15 passing checks in a clean clone of ``ed5e33f`` with an empty ``HOME`` while a detailed route shared the machine, and 28 min 27 s at ``364f1a0``: over the aim of 20 minutes. Open.
+     - 7 min 20 s for 9 passing checks in a clean clone of ``93b84f0`` with an empty ``HOME`` on an idle machine, once CI runs one function check each for the block and the grade; 34 min 39 s at ``ac6bbe6`` while two detailed routes held the machine.
    * - R2-1
      - The ``errline`` read into the dither's stage 9 (-56.2 ps routed in ``trial-1``) has no fix on its failing path in the plan, because the one-hot select is not on the SRAM data path.
      - high

@@ -122,11 +122,14 @@ of releases 1.0, 1.1, 1.2 and 2.0, each compared by its sign-off
 configuration; for the grade its own RTL patch, tree, register-file
 stacks, scan spares and feed check.
 
+The pending list `signoff/pending` is empty. CI (`.ci/run`) passed its 9
+checks in a clean clone of `93b84f0` with an empty `HOME` in 7 min 20 s on
+an idle machine, within its aim of 20 minutes (design review, finding
+G5). At `ac6bbe6`, niced while two detailed routes held the machine, it
+took 34 min 39 s.
+
 Open and known limits:
 
-- CI (`.ci/run`) passed its 9 checks in a clean clone with an empty `HOME`
-  at `ac6bbe6` in 34 min 39 s, niced while two detailed routes held the
-  machine, over its aim of 20 minutes (design review, finding G5).
 - no release run from a clean clone has been made for 1.2 or 2.0; their
   layouts were built from an empty build folder in the working checkout,
   with the same committed flow inputs;
