@@ -226,7 +226,7 @@ listed below, with the latest outcome and its run.
      - high
      - The grade's register-file stacks get four V5 cuts in place of the one cut that the platform's M5-to-M6 rule gives, since that cut carried most of a stack's resistance (switch ``WUC_REGFILE_V5_ARRAY``). The LEF abstract is unchanged.
      - ``make check-ir-feed``, the project's own check with the feed of ``ir-3``, sign-off's instance power and the grade's SRAM power, which fails above 1.2%. ``make signoff-1100mhz`` runs it on the grade's database, beside sign-off's IR-drop check.
-     - On release 1.0's database at 1.1 GHz power (``ir-4``), ``VDD`` and ``VSS`` read 1.13% and 1.56% at 0.63 V (fail), and 0.79% and 1.10% with the four cuts (pass). At 0.7 V they read 0.91% and 1.26% before and 0.64% and 0.89% after. On the grade's routed database of ``route-g2`` with its own power: 0.79% and 1.10% at 0.63 V (pass), and sign-off's ir check passes (0.81%).
+     - On release 1.0's database at 1.1 GHz power (``ir-4``), ``VDD`` and ``VSS`` read 1.13% and 1.56% at 0.63 V (fail), and 0.79% and 1.10% with the four cuts (pass). At 0.7 V they read 0.91% and 1.26% before and 0.64% and 0.89% after. On the grade's routed databases of ``route-g2`` and ``route-g3`` with their own power: 0.79% and 1.10% at 0.63 V (pass), and sign-off's ir check passes (0.81%).
    * - G2
      - One point of utilization in the fixed outline is about 286 um2, and both the synthesis at 909 ps and the 1.1 logic add cells.
      - medium
@@ -256,7 +256,7 @@ listed below, with the latest outcome and its run.
      - high
      - The read is issued one column earlier and the word registered, so that stage 9 starts from a flip-flop. Otherwise timing must show that the class closes.
      - The locked bench, the trial of the patched RTL and sign-off setup at SS.
-     - The grade's RTL selects the errors a cycle ahead and leaves one AND-OR from the ``errline`` word into stage 9. The class read +10.3 ps at placement (``place-g2``), +1.0 ps after global routing and -1.7 ps in sign-off of ``route-g2`` (``signoff-g1``), the block's only setup miss. The ECO stage's setup repair brings it to +6.4 ps before its reroute. The registered read is written and verified (the locked bench's logs unchanged, an unbounded proof on reduced sizes, 1.2 G cycles of co-simulation) but not yet taken into the grade's patch. Open.
+     - The grade's RTL selects the errors a cycle ahead and leaves one AND-OR from the ``errline`` word into stage 9. The class read +10.3 ps at placement (``place-g2``), +1.0 ps after global routing and -1.7 ps in sign-off of ``route-g2`` (``signoff-g1``). On ``route-g3`` the ECO stage's setup repair brings it to +9.6 ps in sign-off (``signoff-g2``), still the grade's worst path, from ``u_dither.errline.ram/rd_out[9]`` to ``u_dither.s9_offset_g_q[8]``. The registered read was written and verified outside the repository and was not kept, so it is not in the grade's patch. Met without it.
    * - R2-2
      - The plan ascribes the early capture at stage 9 to the lane registers under the clock gate. The 36 to 43 ps are the spread of the clock's on-chip variation between early and late arrival, which the tree can reduce only by lowering insertion.
      - medium

@@ -1126,9 +1126,10 @@ In dither stage 9 the errors of the line above are selected a cycle ahead,
 from the next cycle's slot, into registers (``above_left_q``,
 ``above_center_q``, ``above_right_q``), so that only the right error of
 slot 7 still comes from the ``errline`` word in the same cycle, through one
-AND-OR ahead of the adder. That path is the grade's worst (``route-g2``).
-Issuing the read one column earlier and loading the word into registers
-(design review, finding R2-1) removes it. The column
+AND-OR ahead of the adder. That path is the grade's worst, +9.6 ps at SS
+on ``route-g3`` after the ECO stage's setup repair. Issuing the read one
+column earlier and loading the word into registers (design review,
+finding R2-1) would remove it. The column
 registers keep their slots (section 9.3), and repair buffers the long net
 into them. The SRAM delays rest on a typical view with a 10% derate, so
 the slack of this class is an estimate.
@@ -1224,7 +1225,7 @@ Grid and power                    ``VDD``         ``VSS``         Run
 1.0 grid, 1.0 power, 0.7 V        0.83%           1.15%           ``ir-3``, ``ir-4``
 1.0 grid, 1.0 power x 1.1         1.13%           1.56%           ``ir-4``
 1.0 layout, four V5 cuts, x 1.1   0.79%           1.10%           ``ir-4``
-Grade, its own power              0.79%           1.10%           ``route-g2``
+Grade, its own power              0.79%           1.10%           ``route-g2``, ``route-g3``
 ================================  ==============  ==============  ==========================
 
 14.8 Scan and spare cells
