@@ -96,7 +96,11 @@ from the 12,470 recorded for 1.0 to 12,698, and it left ``rebuilt`` open
 until the views were committed. With the views under ``handoff/1.2``, the
 sign-off command recorded the figures of 1.2 and gave SIGNOFF PASS
 (``signoff-18``). The release run with ``--release`` (``signoff-19``)
-gave SIGNOFF PASS at ``cacb51c``, the release commit of 1.2.
+gave SIGNOFF PASS at ``cacb51c``, the release commit of 1.2. The
+release run ``release-4``, ``make signoff`` in a clean clone of
+``e5ab745`` with an empty build folder and an empty ``HOME``, built the
+same layout again and gave SIGNOFF PASS with every view equal to
+``handoff/1.2`` and every recorded figure unchanged.
 
 3 Release 1.2 Known Limits
 ==========================

@@ -128,6 +128,8 @@ signoff-19   ``cacb51c``,        sign-off       +13.0    0          +13.5   \-  
              release bars
 signoff-g4   ``0570c1d``,        sign-off       +9.6     0          +12.4   \-        0      6,687      55.3%
              release bars
+release-4    ``e5ab745``, clean  sign-off       +13.0    0          +13.5   0         0      6,581      54.9%
+             clone, 1.2
 ===========  ==================  =============  =======  =========  ======  ========  =====  =========  ======
 
 2 Notes
@@ -226,4 +228,6 @@ and ``make signoff-1100mhz``, with the own scripts, scan shift and
 four-state check, and their views were then committed.
 ``signoff-18`` and ``signoff-g3`` recorded the figures of ``wuc`` and
 ``wuc_1100mhz`` in ``runs/signoff.csv``. ``signoff-19`` and ``signoff-g4`` passed with
-``--release`` at the release commits of 1.2 and 2.0.
+``--release`` at the release commits of 1.2 and 2.0. ``release-4`` is ``make signoff`` of release 1.2 in
+a clean clone with an empty build folder and an empty ``HOME``, which
+repeated ``route-6`` and its views and figures (record ``release-4``).

@@ -70,7 +70,7 @@ again with the views committed, which recorded the figures, and
 | Coverage | 90% of lines and branches | 99.6% and 98.4% | 100% and 98.7% | signoff-17, signoff-g2 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | signoff-17, signoff-g2 |
 | Hand-off views | GDS, LEF, SS and FF Liberty, pin order | under `handoff/1.2`, equal to the rebuilt ones; LEF, pins and SDC equal to 1.1 | under `handoff/2.0`, equal to the rebuilt ones; LEF and pins equal to 1.2 | signoff-18, signoff-g3 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, also with `--release` | signoff-18, signoff-19, signoff-g3, signoff-g4 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release`, and in the clean-clone release run | SIGNOFF PASS, also with `--release` | signoff-18, signoff-19, release-4, signoff-g3, signoff-g4 |
 
 ## Status
 
@@ -90,8 +90,13 @@ of 1.0 (`route-6`, after `cts-3` set the flow's test-input delay to
 the excepted endpoints. The own scripts, the scan shift of 8 chains with
 every flip-flop on a chain, and the four-state check passed.
 `signoff-18` gave SIGNOFF PASS with the views of `handoff/1.2` and
-recorded the figures, and `signoff-19` gave SIGNOFF PASS with `--release` at `cacb51c`, the
-release commit.
+recorded the figures, and `signoff-19` gave SIGNOFF PASS with
+`--release` at `cacb51c`, the release commit. The release run
+`release-4`, `make signoff` in a clean clone of `e5ab745` with an empty
+build folder and an empty `HOME`, built the same layout again in 1 h 32
+min and gave SIGNOFF PASS with 9 of 9 views equal to `handoff/1.2` and 18
+of 18 figures as recorded, and the own scripts, scan shift and
+four-state check passed.
 
 Release 2.0, the 1.1 GHz grade, is signed off. It has the function of
 1.2, its own RTL patch (input stage and dither), clock tree,
@@ -130,8 +135,8 @@ took 34 min 39 s.
 
 Open and known limits:
 
-- no release run from a clean clone has been made for 1.2 or 2.0; their
-  layouts were built from an empty build folder in the working checkout,
+- no release run from a clean clone has been made for the grade; its
+  layout was built from an empty build folder in the working checkout,
   with the same committed flow inputs;
 - the bench's `reset_core` run fails with `+seed=3` and `+seed=5`
   (`bench: commit set up at 15652.85 ns, planned 15647.85 ns`), because
