@@ -12,10 +12,10 @@ Sumbawa-WUC Interface Description
 
 The block ``wuc`` has a pixel input stream, a pixel output stream, an
 APB3 slave and the scan ports. This document gives what is seen at the
-ports and in the registers of release 1.1, with the outcome wherever two
-requests can meet on one address or resource. The arithmetic is in the
-specification, sections 4 and 5. Section 9 gives what differs from
-release 1.0.
+ports and in the registers of release 1.2, which release 2.0 shares, with
+the outcome wherever two requests can meet on one address or resource.
+The arithmetic is in the specification, sections 4 and 5. Section 9 gives
+what differs from releases 1.0 and 1.1.
 
 2 Pixel input
 =============
@@ -372,19 +372,43 @@ data is inverted an odd or even number of times, as the chain's length
 gives (``runs/``). In the RTL the scan outputs are tied low. The chains
 are added after synthesis.
 
-9 Differences from release 1.0
+9 Differences between releases
 ==============================
 
-Release 1.1 changes two registers and nothing else. The differences are
-given below.
+Release 1.1 changes two registers. Release 1.2, whose function release
+2.0 shares, keeps them and changes what is seen at the ports around a
+reset. The differences are given below, with the edges of each domain's
+clock counted as in section 7.
 
-================  ============================  ==============================================
-Item              Release 1.0                   Release 1.1
-================  ============================  ==============================================
-ID                0x5755_4301                   0x5755_4302
-STATUS bit 5      reads 0, writes ignored       LIMITED, W1C (section 4.3)
-================  ============================  ==============================================
+=====================  ============================  ====================  ================================================
+Item                   Release 1.0                   Release 1.1           Releases 1.2 and 2.0
+=====================  ============================  ====================  ================================================
+ID                     0x5755_4301                   0x5755_4302           0x5755_4302
+STATUS bit 5           reads 0, writes ignored       LIMITED, W1C          LIMITED, W1C (section 4.3)
+Synchronized reset     asserted at the second edge   as 1.0                asserted at the third edge after the port falls,
+                       after the port falls,                               registers clear at the fourth, logic runs from
+                       registers clear at the                              the fourth edge after the port rises (section 7)
+                       third, logic runs from the
+                       third edge after the port
+                       rises
+Ports in reset         a transfer can complete at    as 1.0                ``s_axis_tready`` and the APB response low and
+                       the edge at which the                               no APB access started in every cycle in which
+                       registers clear                                     the synchronized reset is asserted; no transfer
+                                                                           completes at the clearing edge (section 7)
+Commit held through    ends with ``apb_pslverr``     as 1.0                ends with ``apb_pslverr``, not performed
+``presetn``            low and is performed with                           (section 4.1)
+                       the reset values of the
+                       registers that it sends
+Request after a core   a request left in the APB     as 1.0                taken only once the core has seen it low, so
+reset                  side's request register at                          a request from before the reset or from
+                       power-up can be performed                           power-up is never performed (section 5.2)
+                       when the core's reset ends
+``apb_penable``        not read                      not read              read, to tell a held access (section 4.1)
+=====================  ============================  ====================  ================================================
 
-Software written for release 1.0 that writes STATUS with bit 5 set now
-also clears LIMITED. The ports, the other registers, the pixel output and
-its latency are the same in both releases.
+Software written for release 1.0 that writes STATUS with bit 5 set also
+clears LIMITED in the later releases. Software that keeps a MAP_COMMIT
+or WEIGHT_COMMIT on the bus through an APB reset sees ``apb_pslverr`` in
+releases 1.2 and 2.0, writes the commit's registers again and repeats
+it. The port list, the other registers, the pixel output and its latency
+are the same in all three releases.

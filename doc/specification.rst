@@ -22,8 +22,8 @@ the SS corner (0.63 V, 100 C). It holds about 47,600 standard cells and
 eight SRAM macros (section 8.5). The ports, registers and every outcome that can be seen
 from outside are given in the interface description.
 This document gives the function, the arithmetic, the pipeline, the
-floorplan, the clocking and the budgets of release 1.1, which adds a
-status flag to release 1.0 in metal only (section 13).
+floorplan, the clocking and the budgets of release 1.2 (section 13).
+Section 14 gives the 1.1 GHz grade, release 2.0.
 
 The data flow is as follows. Calibration maps are written over APB into
 four map SRAMs. At each frame start the blend engine weights the four grids
@@ -1004,9 +1004,9 @@ block are those of release 1.2.
 14 1.1 GHz grade
 ================
 
-Release 2.0 is the 1.1 GHz grade of ``wuc``. It is the block of release 1.1
-with its function unchanged (ID 0x5755_4302, STATUS bit 5 LIMITED), closed
-at a core period of 909 ps at SS (0.63 V, 100 C) with the margins of
+Release 2.0 is the 1.1 GHz grade of ``wuc``. It is the block of release 1.2
+with its function unchanged (ID 0x5755_4302, STATUS bit 5 LIMITED and the
+reset rules of sections 3.2 and 8.2), closed at a core period of 909 ps at SS (0.63 V, 100 C) with the margins of
 section 3.1, 5% OCV and 10% on the SRAMs' typical views. It keeps the die
 of release 1.0 (216.108 um by 136.080 um, 29,408 um2), its core, its pins
 and pin order and its M9 supply pins, so that the top can take either grade
