@@ -1006,8 +1006,9 @@ block are those of release 1.2.
 
 Release 2.0 is the 1.1 GHz grade of ``wuc``. It is the block of release 1.2
 with its function unchanged (ID 0x5755_4302, STATUS bit 5 LIMITED and the
-reset rules of sections 3.2 and 8.2), closed at a core period of 909 ps at SS (0.63 V, 100 C) with the margins of
-section 3.1, 5% OCV and 10% on the SRAMs' typical views. It keeps the die
+reset rules of sections 3.2 and 8.2), closed at a core period of 909 ps
+at SS (0.63 V, 100 C) with the margins of section 3.1, 5% OCV and 10% on
+the SRAMs' typical views. It keeps the die
 of release 1.0 (216.108 um by 136.080 um, 29,408 um2), its core, its pins
 and pin order and its M9 supply pins, so that the top can take either grade
 in the same place. ``pclk`` stays at 200 MHz, and both clocks shift at
