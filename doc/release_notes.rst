@@ -217,7 +217,11 @@ figures recorded. With the views under ``handoff/2.0``, the sign-off
 command recorded the grade's figures and gave SIGNOFF PASS
 (``signoff-g3``). The release run
 with ``--release`` (``signoff-g4``) gave SIGNOFF PASS at ``0570c1d``, the
-release commit of 2.0.
+release commit of 2.0. The release run ``release-5``, ``make
+signoff-1100mhz`` in a clean clone of ``09437d3`` with an empty build
+folder and an empty ``HOME``, built the same layout again and gave SIGNOFF
+PASS with every view equal to ``handoff/2.0`` and every recorded figure
+unchanged.
 
 7 Release 2.0 Open
 ==================

@@ -130,6 +130,8 @@ signoff-g4   ``0570c1d``,        sign-off       +9.6     0          +12.4   \-  
              release bars
 release-4    ``e5ab745``, clean  sign-off       +13.0    0          +13.5   0         0      6,581      54.9%
              clone, 1.2
+release-5    ``09437d3``, clean  sign-off       +9.6     0          +12.4   0         0      6,687      55.3%
+             clone, 2.0
 ===========  ==================  =============  =======  =========  ======  ========  =====  =========  ======
 
 2 Notes
@@ -230,4 +232,7 @@ four-state check, and their views were then committed.
 ``wuc_1100mhz`` in ``runs/signoff.csv``. ``signoff-19`` and ``signoff-g4`` passed with
 ``--release`` at the release commits of 1.2 and 2.0. ``release-4`` is ``make signoff`` of release 1.2 in
 a clean clone with an empty build folder and an empty ``HOME``, which
-repeated ``route-6`` and its views and figures (record ``release-4``).
+repeated ``route-6`` and its views and figures (record ``release-4``). ``release-5`` is
+``make signoff-1100mhz`` of release 2.0 in the same way, which repeated
+``route-g3`` and ``eco-g3`` and their views and figures (record
+``release-5``).

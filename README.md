@@ -70,7 +70,7 @@ again with the views committed, which recorded the figures, and
 | Coverage | 90% of lines and branches | 99.6% and 98.4% | 100% and 98.7% | signoff-17, signoff-g2 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | signoff-17, signoff-g2 |
 | Hand-off views | GDS, LEF, SS and FF Liberty, pin order | under `handoff/1.2`, equal to the rebuilt ones; LEF, pins and SDC equal to 1.1 | under `handoff/2.0`, equal to the rebuilt ones; LEF and pins equal to 1.2 | signoff-18, signoff-g3 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release`, and in the clean-clone release run | SIGNOFF PASS, also with `--release` | signoff-18, signoff-19, release-4, signoff-g3, signoff-g4 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release`, and in the clean-clone release run | SIGNOFF PASS, also with `--release`, and in the clean-clone release run | signoff-18, signoff-19, release-4, signoff-g3, signoff-g4, release-5 |
 
 ## Status
 
@@ -109,7 +109,15 @@ signoff-1100mhz` at `ba4e444`) passed every check with `rebuilt` and
 `record` open, with the own scripts, the feed check, the scan shift and
 the four-state check passing. `signoff-g3` gave SIGNOFF PASS with the
 views of `handoff/2.0` and recorded the figures, and `signoff-g4` gave
-SIGNOFF PASS with `--release` at `0570c1d`, the release commit.
+SIGNOFF PASS with `--release` at `0570c1d`, the release commit. The
+release run `release-5`, `make signoff-1100mhz` in a clean clone of
+`09437d3` with an empty build folder and an empty `HOME`, built the same
+layout again in 1 h 34 min and gave SIGNOFF PASS with 9 of 9 views equal
+to `handoff/2.0` and 18 of 18 figures as recorded, and the own scripts,
+feed check, scan shift and four-state check passed. `lock` was not
+applicable there, since the clone's parent folder holds no copy of the
+locked files; run alone in the working checkout at the same commit, it
+passed.
 
 Releases 1.0 and 1.1 are signed off and released at `bec3d7d` and
 `867e0e1`; their figures and records stand in `runs/` (`release-1`,
@@ -135,9 +143,6 @@ took 34 min 39 s.
 
 Open and known limits:
 
-- no release run from a clean clone has been made for the grade; its
-  layout was built from an empty build folder in the working checkout,
-  with the same committed flow inputs;
 - the bench's `reset_core` run fails with `+seed=3` and `+seed=5`
   (`bench: commit set up at 15652.85 ns, planned 15647.85 ns`), because
   one `pclk` falling edge is lost in Verilator at 15645.35 ns; the runs
