@@ -82,34 +82,35 @@ The twelve runs are listed below with their stimulus and what they check
 beyond the items of section 1. Sign-off accepts at most twelve runs, so
 ``gaps`` sends its case twice and ``resets_both`` runs its sweep twice,
 each within one run. The times are wall-clock times of one ``make bench``
-on the shared machine, 18.4 s in all against the limit of 40 s.
+on the shared machine, 15.6 s in all against the limit of 40 s.
 
 =================  ======================================  ===========================================  ============
 Run                Stimulus                                Checks                                       Time
 =================  ======================================  ===========================================  ============
-``workload``       one gapless frame of 130 lines,         line time, latency and BLEND_CYCLES          1.22 s
+``workload``       one gapless frame of 130 lines,         line time, latency and BLEND_CYCLES          1.16 s
                    realistic maps and image, weights       figures, limiter and dither activity,
                    1638, 1229, 819, 410                    activity for power
-``frames``         16 frames of 2 lines, full-range maps,  blend arithmetic (section 4), weight latch   0.46 s
-                   a weight set each, early ``tuser``      against a commit in the window, map write
-                   between frames                          to the unused row 15 in the window
-``dda``            node differences of +1, -1, +64, -64    pixel interpolation in every column,         0.12 s
+``frames``         16 frames of 2 lines, full-range maps,  blend arithmetic (section 4), weight latch   0.30 s
+                   a weight set each, early ``tuser`` in   against a commit in the window, map write
+                   line 2 during its blend job             to the unused row 15 in the window, frame
+                                                           start in each phase of a node (section 2.3)
+``dda``            node differences of +1, -1, +64, -64    pixel interpolation in every column,         0.08 s
                    and the largest, row-fraction ties      node-row rounding
                    on line 1
-``extremes``       saturating blend, matrix maxima in      matrix limits, every limiter bin, dither     0.10 s
+``extremes``       saturating blend, matrix maxima in      matrix limits, every limiter bin, dither     0.09 s
                    every limiter bin, dark runs            top clamp and negative errors at zero
-``gaps``           3 lines with input gaps of fixed and    gaps pass to the output, next-line errors    0.14 s
+``gaps``           3 lines with input gaps of fixed and    gaps pass to the output, next-line errors    0.12 s
                    random patterns, sent twice with the    kept in place across gaps
                    gaps of seeds 1 and 2
-``stream_errors``  mid-frame start, spurious and missing   DISCARD, LINE_ERROR, EARLY_FRAME set, and    0.10 s
+``stream_errors``  mid-frame start, spurious and missing   DISCARD, LINE_ERROR, EARLY_FRAME set, and    0.09 s
                    ``tlast``, early ``tuser``              cleared by W1C while the stream runs,
                                                            LIMITED cleared when seen
-``reset_core``     ``rst_n`` during a map commit at        no OKAY after the core entered reset,        0.16 s
+``reset_core``     ``rst_n`` during a map commit at        no OKAY after the core entered reset,        0.15 s
                    column 700, source continues, then      accesses in the first cycle after it,
                    ``rst_n`` at four phases in a frame     next frame with the committed weights,
                    and in 31 BLEND_CYCLES reads            no pixel transfer at the clearing edge,
                                                            reads cut by the reset (section 2.1)
-``reset_apb``      ``presetn`` against a WEIGHT1 write     the read is served, reset values, eight      0.09 s
+``reset_apb``      ``presetn`` against a WEIGHT1 write     the read is served, reset values, eight      0.08 s
                    and six held commits before the         accesses set up around the first edge
                    stream, ``presetn`` during a            after the rise, held writes and commits
                    core-bound read, then eight             (section 2.1)
@@ -118,17 +119,17 @@ Run                Stimulus                                Checks               
                    resets swept over a map write or        withdrawn write lands, then a frame cut by
                    weight commit from a random state       both resets, no pixel transfer at the
                                                            clearing edge
-``apb``            register traffic before and during a    reset values, ID 0x5755_4302, read-only      0.09 s
+``apb``            register traffic before and during a    reset values, ID 0x5755_4302, read-only      0.11 s
                    frame                                   and unmapped addresses, every RW bit,
                                                            zero-wait reads, core-bound accesses in
                                                            core reset
-``frame_end``      one whole gapless frame and 4 lines of  frame end after pixel (1919, 1919) with      14.79 s
+``frame_end``      one whole gapless frame and 4 lines of  frame end after pixel (1919, 1919) with      12.36 s
                    the next, maps of all 16 node rows,     ``tready`` low in the next cycle, the next
                    weights changed between the frames;     window and BLEND_CYCLES after a whole
                    images on lines 0, 1, 1918, 1919 and    frame, next-line errors cleared at the
                    in the next frame, one flat color a     frame start, node rows 2 to 15 and every
                    line on lines 2 to 1917                 strip through the flat lines
-``limited``        frames with and without limited         LIMITED set, kept and cleared by W1C, in     0.83 s
+``limited``        frames with and without limited         LIMITED set, kept and cleared by W1C, in     0.78 s
                    pixels, W1C sweeps and reset trials     resets and against the other sticky bits
                    (section 2.2)
 =================  ======================================  ===========================================  ============
@@ -364,6 +365,31 @@ The core's request synchronizer fed with    fails in step 10, STATUS 0000003e
 withdraws a request before its capture      ended without a response
 ==========================================  ====================================
 
+2.3 Frame start in a blend job
+------------------------------
+
+A frame start aborts the blend work in progress (specification, section
+5.2), and the frame-start job starts from phase 0 of node 0 in row 0. In
+the ``frames`` run, frames 1 to 15 each end with the first 2 to 46 pixels
+of line 2, and the next frame's early ``tuser`` comes on the pixel after
+them, while the engine issues the strip job that line 2 started. The cut
+columns are three apart plus the frame's index modulo three (wuc Test
+Vectors, section 6). A scratch copy of the RTL that printed the sequencer
+state at each frame start, run with ``make bench-frames``, showed every one
+of the 15 aborts with the engine busy on that job, at nodes 0 to 15, and
+five of them in each of phases 0, 1 and 2.
+
+A frame start that left the phase as it was would start node 0 of row 0
+in that phase. The row-0 words of the skipped phases, and the strip of
+line 0 that is written from them, would then hold the aborted job's
+values, and since each frame has its own weights these reach the next
+frame's output. With ``phase_q <= 3'd0`` removed from the frame-start
+branch of ``wuc_blend`` in a scratch copy of the RTL, the ``frames`` run
+passed on the vectors without line 2 and failed on the current vectors at
+the first frame after an abort in phase 1::
+
+    BENCH FAIL frames: cycle 17171, 17171.00 ns: output pixel 3850 (line 0, column 8 of the output): expected 05700000, got 00000000
+
 3 Figures
 =========
 
@@ -377,7 +403,7 @@ Line time, gapless        1920 cycles             1920 cycles   ``workload``
 Pixel latency             14 cycles               11 cycles     every run
 Frame-start blend         216 cycles              104 cycles    ``workload``,
 (BLEND_CYCLES)                                                  ``frames``, ``apb``
-Bench time, 12 runs       40 s                    18.4 s        all
+Bench time, 12 runs       40 s                    15.6 s        all
 ========================  ======================  ============  =============
 
 The wall-clock times of the function checks on the sources of release 1.0
@@ -397,8 +423,9 @@ RTL simulation reported by sign-off                 3.8 s         21.6 s
 
 On those sources the model computed ``frame_end`` in 97 s, about 38 ms a
 line, and held 1.1 GB while it did. On the current sources the runs of one
-``make bench`` took 18.4 s, and the sign-off function checks took 3 min
-26 s of wall-clock time with 24.4 s of RTL simulation. In CI the model
+``make bench`` took 15.6 s, and the block's sign-off function checks
+(``--only lock,design,bench,coverage,mutants -j 6``) took 2 min 42 s of
+wall-clock time with 16.9 s of RTL simulation. In CI the model
 checks, the vector regeneration and the function and four-state checks of
 the block and of the grade run one after another beside the grade's flow
 through placement. The length of the whole CI job on the current sources
@@ -434,7 +461,9 @@ The dither hides part of a level change, because the changed error can be
 absorbed before the quantized value moves. The visibility of the case was
 measured with the reference model by moving each blended coefficient of
 rows 0 and 1 of every frame by one LSB up and down and comparing the
-output. The result is given below.
+output. It was measured before the pixels of line 2 (section 2.3) were
+added and has not been measured again; lines 0 and 1 are unchanged. The
+result is given below.
 
 ========  ==============  ==================
 Row       Changes tried   Output changed

@@ -436,6 +436,17 @@ def visible_pixels(rng, coefficient_lines, run=8):
     return pixels
 
 
+# The block's blend engine at three lanes (specification section 5.3) takes
+# a node in three issue cycles, so the strip job of a line issues in 48.
+NODE_PHASES = 3
+STRIP_JOB_CYCLES = 48
+
+
+def frame_cut(index):
+    # Columns of line 2 that frame index sends before the next frame's tuser
+    return 2 + NODE_PHASES * index + index % NODE_PHASES
+
+
 def case_frames():
     rng = random.Random(21)
     bases, inverse = tie_bases(rng)
@@ -450,11 +461,24 @@ def case_frames():
     weight_sets += [(4096, 2560, 1536, 512), (512, 3584, 7680, 1024)]
     require(len(weight_sets) == FRAME_COUNT, "frames: weight set count")
 
+    # Every frame but the last ends with the first pixels of line 2, so that
+    # the next frame's early tuser comes while the blend engine works on the
+    # strip of line 3 and aborts it. The cut columns step through that job's
+    # issue cycles, three apart plus the frame's index modulo three, so that
+    # the frame starts meet every phase of a node, each five times in the
+    # RTL (Sumbawa-WUC Verification, section 2.3). These pixels come from
+    # their own generator, so that lines 0 and 1 are those of the uncut
+    # frames.
+    cut_rng = random.Random(23)
     stream = []
-    for weights in weight_sets:
+    for index, weights in enumerate(weight_sets):
         frame = model.Frame(maps, weights, 3)
         image = [visible_pixels(rng, frame.coefficients(y)) for y in range(FRAME_LINES)]
         stream += frame_stream(image)
+        if index < FRAME_COUNT - 1:
+            cut = frame_cut(index)
+            stream += [(0, 0, pixel) for pixel in
+                       visible_pixels(cut_rng, frame.coefficients(FRAME_LINES))[:cut]]
     stats = write_case("frames", maps, 3, weight_sets, stream)
 
     # Every row-0 sum of the first twelve sets lies within 24 of a tie
@@ -469,6 +493,9 @@ def case_frames():
     require(sum(near_limit(total) for total in sums) >= 12, "frames: few sums at the limits")
     require(stats["early_frames"] == FRAME_COUNT - 1 and stats["frames"] == FRAME_COUNT,
             "frames: every frame but the first starts early")
+    cuts = [frame_cut(index) for index in range(FRAME_COUNT - 1)]
+    require(sorted({cut % NODE_PHASES for cut in cuts}) == list(range(NODE_PHASES))
+            and max(cuts) < STRIP_JOB_CYCLES, "frames: the cuts miss a phase or the strip job")
     return stats
 
 
@@ -840,9 +867,13 @@ CASE_LIST = [
      "410. The image holds gradients, hard edges, a checker patch, noise and highlights "
      "that drive the limiter. Map rows 0 to 3 are used."),
     ("frames", case_frames,
-     "Sixteen frames of 2 lines over full-range maps, each with its own weight set. Each "
-     "frame after the first starts with a tuser on pixel (0, 2) of the one before, so "
-     "EARLY_FRAME is set 15 times. The map values of rows 0 and 1 are solved so that "
+     "Sixteen frames of 2 whole lines over full-range maps, each with its own weight set. "
+     "Frames 1 to 15 then send the first "
+     + ", ".join(str(frame_cut(index)) for index in range(FRAME_COUNT - 2))
+     + " and %d pixels of line 2, " % frame_cut(FRAME_COUNT - 2)
+     + "and the next frame starts with a tuser on the following pixel, so EARLY_FRAME is "
+     "set 15 times and each of these frame starts aborts the blend job of line 2, five of "
+     "them in each phase of a node. The map values of rows 0 and 1 are solved so that "
      "under weight sets 1 to 4 every sum lies within 8 of a rounding tie of the blend. "
      "Sets 5 to 12 are congruent to combinations of those four modulo 1024 and keep "
      "their sums within 24 of a tie, half of them moderate and half heavy enough to "
