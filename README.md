@@ -137,9 +137,9 @@ stacks, scan spares and feed check.
 
 The pending list `signoff/pending` is empty. CI (`.ci/run`) passed its 9
 checks in a clean clone of `211f105` with an empty `HOME` in 8 min 23 s on
-an idle machine, at `60490b8` in 6 min 13 s and at `93b84f0` in 7 min 20 s, within its aim of 20
-minutes (design review, finding G5). At `ac6bbe6`, niced while two detailed routes held the machine, it
-took 34 min 39 s.
+an idle machine, at `60490b8` in 6 min 13 s and at `93b84f0` in 7 min 20
+s, within its aim of 20 minutes (design review, finding G5). At `ac6bbe6`,
+niced while two detailed routes held the machine, it took 34 min 39 s.
 
 Open and known limits:
 
